@@ -24,7 +24,7 @@ the block's 3%.
 2 Placement in the chip
 =======================
 
-The block is 5,693.76 x 1,029.84 um, 5.5 times as long as it is tall, and
+The block is 6,029.76 x 1,131.90 um, 5.3 times as long as it is tall, and
 lies east to west between the downstream precoder (west) and the pair front
 ends (east). All signal pins are on the two short edges, on Metal3. Samples,
 frame strobes, the AHB-Lite slave, clocks, resets and the scan inputs are on

@@ -552,19 +552,28 @@ block width.
    Core margin, west and east                          9.6
    West strip (input registers, AHB, synchronizers)    40.3
    Four 2048x64 RAMs in R90 (626.7 um each)            2,506.8
-   Four capture channels of 45.3 um                    181.2
+   Four capture channels of 129.3 um                   517.2
    Six tiles of 470.88 um                              2,825.3
    Five channels of 10.1 um                            50.4
    East strip (aligner, output registers)              80.2
-   Block                                               5,693.8
+   Block                                               6,029.8
    ==================================================  ============
 
-The height is the tile's 1,000 um plus a 20 um north margin for the clock
-trunk and strap distribution, 1,029.84 um with the core margin, so the
-outline is 5.5 to 1. Under the R90 RAMs (784.5 um tall) a 60 um channel
-holds the accumulator, front end, update engine and arbiter, and the three
-256x48 RAMs and ``bits_ram`` (118.8 um tall) stand in MX along the south
-edge.
+The height is the tile's 1,000 um plus a 120 um north margin, 1,131.90 um
+with the core margin, so the outline is 5.3 to 1. The three 256x48 RAMs and
+``bits_ram`` (118.8 um tall) stand in MX along the south edge. Above them a
+160 um channel holds the accumulator, front end, update engine and arbiter,
+and the R90 RAMs (784.5 um tall) stand above that channel, 59 um below the
+core's north edge, where the clock trunk runs.
+
+The RAM strip sets these sizes. Over an R90 RAM only Metal5 runs east to
+west and only TopMetal1 north to south, so the top's logic and its wires
+must find room in the channels. With 45.3 um RAM channels and a 60 um south
+channel the placed top overflowed the global route by 38,033 (143,580 after
+the clock tree), and with 129.3 um channels alone by 4,543. The wider RAM
+channels and the taller south channel together left 308. The RAM pitch must
+stay a whole number of the 84 um TopMetal1 pitch (section 15), so 129.3 um is
+the next channel width after 45.3 um.
 
 Each tile edge carries 652 signal pins on Metal3, whose 0.42 um pitch gives
 2,380 tracks on 1,000 um, so one track in three is used.
@@ -576,7 +585,10 @@ Utilization is a level's standard-cell area over its core area less macro
 and tile footprints and their halos. The targets are 58% in the tile and 52%
 in the top. The tile's outline is set for 58% at placement. The top's free
 core is set by the RAM strip and the tile row rather than by its own logic,
-so its utilization follows from the cells that it holds.
+so its utilization follows from the cells that it holds. The routable
+outline above leaves the top at about 21% (344,000 um2 of placed cells in
+1.63 mm2 of free core), against 52% for the outline with 45.3 um channels
+that could not be routed.
 
 14 Timing budgets
 =================
@@ -645,7 +657,8 @@ strip. No clock net drives more than 8 loads.
 The tile uses Metal1 rails, Metal4 vertical straps and Metal5 horizontal
 straps, and its supply pins are the Metal5 straps. The top adds Metal5 straps
 in its own regions and TopMetal1 vertical straps over the whole block. One
-TopMetal1 ``VDD`` strap covers the 38.8 um ``VDD!`` band of each R90 RAM, and
+TopMetal1 ``VDD`` strap covers the 38.8 um ``VDD!`` band of each R90 RAM,
+which needs the RAM pitch to be a whole number of the 84 um strap pitch, and
 a Metal5 macro grid crosses the Metal4 supply stripes of the MX row.
 TopMetal2 is left to the chip. The 3% static IR-drop limit is shared as 1.5%
 in the tile and 1.5% in the top.
