@@ -28,8 +28,14 @@ if {[setting GROUTE_HOOK] ne "none"} {
 # Global route
 # -----------------------------------------------------------------------------
 pin_access
-global_route -congestion_iterations 100 \
-    -congestion_report_file [report_file groute_congestion.rpt]
+set options [list -congestion_iterations [setting CONGESTION_ROUNDS] \
+                  -congestion_report_file [report_file groute_congestion.rpt]]
+set finish [list -end_incremental]
+if {[setting ALLOW_CONGESTION]} {
+    lappend options -allow_congestion
+    lappend finish -allow_congestion
+}
+global_route {*}$options
 
 # -----------------------------------------------------------------------------
 # Repair with routed parasitics
@@ -41,7 +47,7 @@ foreach name [setting HELD_PORTS] {
 repair_design -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
 global_route -start_incremental
 detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
-global_route -end_incremental
+global_route {*}$finish
 
 # No new buffers here: chains of them, which this repair left on side paths,
 # could not be taken out again once the nets are globally routed.
@@ -53,7 +59,7 @@ repair_timing -hold -hold_margin [setting HOLD_MARGIN] \
     -max_utilization [setting MAX_UTILIZATION]
 global_route -start_incremental
 detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
-global_route -end_incremental
+global_route {*}$finish
 foreach name [setting HELD_PORTS] {
     set_case_analysis 0 [get_ports $name]
 }
