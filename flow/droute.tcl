@@ -25,7 +25,11 @@ detailed_route {*}$options
 # A diode added after detailed routing costs another pass of the router, so
 # the loop stops as soon as no diode is added.
 for {set round 0} {$round < [setting ANTENNA_ROUNDS]} {incr round} {
-    if {![repair_antennas -ratio_margin [setting ANTENNA_MARGIN]]} {
+    if {[catch {repair_antennas -ratio_margin [setting ANTENNA_MARGIN]} added]} {
+        puts "antenna repair stopped in round $round: $added"
+        break
+    }
+    if {!$added} {
         break
     }
     detailed_placement

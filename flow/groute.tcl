@@ -67,7 +67,11 @@ foreach name [setting HELD_PORTS] {
 # -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------
-repair_antennas -iterations 5 -ratio_margin [setting ANTENNA_MARGIN]
+# The repair's own reroute stops on a congested gcell (GRT-0232), so where
+# congestion is allowed the diodes wait for the detailed route.
+if {![setting ALLOW_CONGESTION]} {
+    repair_antennas -iterations 5 -ratio_margin [setting ANTENNA_MARGIN]
+}
 check_placement -verbose
 check_antennas -report_file [report_file groute_antennas.txt]
 
