@@ -146,9 +146,10 @@ $$($(1)_DIR)/5_2_groute.odb: $$($(1)_DIR)/5_1_cts.odb FORCE
 
 $$($(1)_DIR)/5_3_droute.odb: $$($(1)_DIR)/5_2_groute.odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ \
-	  --in $$< $$(FLOW_TCL) flow/droute.tcl $$($(1)_CFG)/route.cfg constraints/$(2).func.sdc $$($(1)_VIEWS) \
-	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg' INPUT=$$< OUTPUT=$$@ \
-	         $$(RUN) $$($(1)_DIR)/logs/5_3_droute.log $$(OPENROAD) flow/droute.tcl"
+	  --in $$< $$(FLOW_TCL) flow/droute.tcl $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) \
+	       constraints/$(2).func.sdc $$($(1)_VIEWS) \
+	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg)' \
+	         INPUT=$$< OUTPUT=$$@ $$(RUN) $$($(1)_DIR)/logs/5_3_droute.log $$(OPENROAD) flow/droute.tcl"
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/5_3_droute.odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.spef \
