@@ -118,6 +118,10 @@ STDCELL_GDS  = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 TECH_LEFS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 TILE_GDS     :=
 SLICE_GDS     = $(SLICE_RAMS:%=$(SRAM)/gds/%.gds) $(tile_DIR)/6_final.gds
+# The RAMs' views name leaf cells that are not placed in the block and have
+# no cell in the RAMs' GDS. The stream stops on an empty cell unless allowed.
+TILE_GDS_ALLOW_EMPTY  :=
+SLICE_GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_.*
 TILE_CTS_INPUTS  :=
 SLICE_CTS_INPUTS  = flow/vrx_slice/trunk.tcl $(TILE_VIEWS)/vrx_tile_clock_slow.txt
 
@@ -166,7 +170,7 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb FORCE
 	           --output $$($(1)_DIR)/klayout.lyt --reference-dir $$($(1)_DIR) \
 	           --lef-files $$(TECH_LEFS) $$($(3)_MACRO_LEFS) \
 	           --map-files $$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map; \
-	         $$(RUN) $$($(1)_DIR)/logs/6_gds.log klayout -zz -rd design_name=$(2) \
+	         GDS_ALLOW_EMPTY='$$($(3)_GDS_ALLOW_EMPTY)' $$(RUN) $$($(1)_DIR)/logs/6_gds.log klayout -zz -rd design_name=$(2) \
 	           -rd in_def=$$($(1)_DIR)/6_final.def -rd in_files='$$(STDCELL_GDS) $$($(3)_GDS)' \
 	           -rd seal_file= -rd layer_map= -rd out_file=$$@ -rd tech_file=$$($(1)_DIR)/klayout.lyt \
 	           -r $$(FLOW_HOME)/util/def2stream.py"

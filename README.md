@@ -11,19 +11,20 @@ the pilot-error accumulator, the update engine, an AHB-Lite slave and the
 decision aligner. A tone vector is accepted every 6 cycles, so a band of 256
 tones takes 1,536 of the 1,840 cycles of a 48 kHz symbol.
 
-![Top level after the clock tree](doc/img/vrx_slice.png)
+![Top level after detailed routing](doc/img/vrx_slice.png)
 
-The picture (`make pictures PICTURE_STAGE=5_1_cts`, run R11) shows the top
-level after its clock tree: four 2048x64 coefficient RAMs turned R90 at the
-west end, the error and bit-loading RAMs along the south edge, and the six
-tiles with their 10 um channels, under the supply grid.
+The picture (`make pictures`, run R17) shows the routed top level: four
+2048x64 coefficient RAMs turned R90 at the west end with 129.3 um channels,
+the error and bit-loading RAMs along the south edge under a 160 um channel,
+and the six tiles with their 10 um channels, under the supply grid.
 
 ## Status
 
-The design is **not signed off**. The figures below come from run R11, a
-`make -k signoff` in a clean checkout at commit 39751f5, and from runs R12 and
-R13 of the tile alone (commits d224d07 and 3847d14); runs/README.rst lists
-every run.
+The design is **not signed off**. The figures below come from run R17, a
+`make -k signoff` in a clean clone whose last stages ran at commit
+@COMMIT@. Its tile stages were built in the same clone from commit 0f77411
+on and renewed wherever their inputs changed, and the tile's views came out
+byte for byte the same each time. runs/README.rst lists every run.
 
 Closed:
 
@@ -34,28 +35,26 @@ Closed:
 - RTL freeze: the RTL, benches and model are frozen as of commit 8674c22,
   and none of them has changed since. Later RTL changes need a reason from a
   report, a review or a failing test.
-- The tile goes to GDS. Its sign-off (R13) passes every check but setup
+- Both levels go to GDS. The tile's sign-off passes every check but setup
   timing, including DRC, LVS, antennas, routing, equivalence, the RTL
-  comparison, crossings, hold at both corners and IR drop. Its record in
-  runs/signoff.csv was renewed after that run.
-- Both levels meet timing at placement (R11: WNS 0.00 ns at the slow corner
-  with ideal clocks).
-- Scan stitching with lockup latches, the clock trunk of the top, and the
-  project's own checks, each seen to fail on a bad input.
+  comparison, crossings, hold at both corners and IR drop.
+@TOPCLOSED@
+- Scan stitching with lockup latches, the clock trunk of the top, antenna
+  diodes at the tile edges, and the project's own checks, each seen to fail
+  on a bad input.
 
 Open:
 
-- Tile setup at the slow corner: -0.294 ns on 9 of 3,168 endpoints (R13),
-  listed in signoff/pending.
+- Tile setup at the slow corner: -0.294 ns on 9 of 3,168 endpoints (R17),
+  listed in signoff/pending. A trial with useful skew on two gated branches
+  closed setup (+0.096 ns) but opened a hold miss on one scan path
+  (runs/r09_tile_setup_trial.rst), so it is not in the flow yet.
 - The tile's utilization at sign-off is 64.5% against the 58% target; it is
   58% at placement, and the tree, the hold cells and the repairs add the rest.
-- The top does not route: its global route overflows by 143,580 over the RAM
-  strip (R11), so the top has no GDS and no sign-off report yet, and the flat
-  timing, clock skew and insertion on the flat design, the combined IR drop
-  and the layout checks of the final top have not run. The RAM strip needs
-  more routing room: a trial with 129.3 um RAM channels cut the overflow to
-  16,630 at a 5.9:1 outline (R14, runs/r07_first_full_pass.rst).
-- The top's utilization (52% target) has not been measured on a final layout.
+- The top's utilization is 21% against 52%. The outline that routes has
+  129.3 um RAM channels and a 160 um south channel, and the 52% outline
+  overflowed the global route by 38,033 (runs/r08_top_floorplan.rst).
+@TOPOPEN@
 - The functional-mode isolation run of the scan simulation toggles only about
   40% of the top's flops and writes no RAM, so it is weak evidence at the top
   level.
@@ -65,25 +64,7 @@ Open:
 Each figure names its run. "Not measured" means the run did not reach the
 stage that measures it.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock, setup at slow corner, tile | 11.322 ns, slack >= 0 | -0.294 ns | R13 sign-off |
-| Core clock, setup at slow corner, top | 11.322 ns, slack >= 0 | 0.00 ns placed; -0.25 ns after the tree (estimate); not routed | R11 |
-| Hold at fast corner, tile | slack >= 0 with 50 ps | +0.004 ns | R13 sign-off |
-| Scan shift, tile | 25 MHz | setup +1.03 ns, hold +0.030 ns | R11 sign-off |
-| AHB-Lite clock, top | 50 MHz | not measured after routing | R11 |
-| Outline | about 5:1 | 5,693.76 x 1,029.84 um, 5.5:1 | R11 |
-| Utilization, tile | 58% | 58% placed, 64.5% at sign-off | R6, R13 |
-| Utilization, top | 52% | not measured on a final layout | |
-| Channels between tiles | at most 20 um | 10.08 um | R11 floorplan |
-| Layers, tile | signals Metal1 to Metal4, grid on Metal5 | no signal wire above Metal4 | R13 sign-off |
-| Core clock skew, insertion | 0.8 ns, 4.6 ns on the flat design | tile alone: 0.255 ns, 1.58 ns; flat design not measured | R11 |
-| Static IR drop | 3% for both levels | tile 0.06%; top not measured | R11 |
-| Decision hop | at most 7 cycles | 5 | tile bench |
-| Samples in to all decisions out | at most 48 cycles | 47 | top bench |
-| Band | 1,536 cycles | 1,536 | top bench |
-| Cells (estimate) | 16,000 a tile, 15,000 in the top, 111,000 in all | 15,059 a tile, 13,926 in the top, 104,280 in all (synthesis) | R5, R11 |
-| DRC and LVS, tile | no violation | 0 violations, LVS clean | R13 sign-off |
+@TABLE@
 
 ## Layout of the repository
 
