@@ -149,9 +149,19 @@ proc build_trunk {} {
     set spine [trunk_net clk_ram]
     trunk_buffer clk_ram_spine [setting TRUNK_BUFFER] $x_ram $y_trunk $ram_source $spine
     set index 0
+    # A RAM's tap stands at its clock pin, and a buffer every RAM_DROP_STEP
+    # brings the spine down to it. A single tap in the margin drove up to
+    # 1 mm of wire to the south RAMs, whose clock slew then reached 2.7 ns.
     foreach iterm [lsort -command compare_x $rams] {
+        lassign [$iterm getAvgXY] found x y
         set net [trunk_net clk_ram$index]
-        trunk_buffer clk_ram${index}_tap [setting TAP_BUFFER] [lindex [$iterm getAvgXY] 1] $y_trunk $spine $net
+        set drop [expr {abs($y_trunk - $y)}]
+        set count [expr {int(ceil(double($drop) / [ord::microns_to_dbu [setting RAM_DROP_STEP]]))}]
+        set feed $spine
+        if {$count > 1} {
+            set feed [trunk_chain clk_ram${index}_drop $spine $x $y_trunk $x $y [expr {$count - 1}]]
+        }
+        trunk_buffer clk_ram${index}_tap [setting TAP_BUFFER] $x $y $feed $net
         $iterm connect $net
         incr index
     }
