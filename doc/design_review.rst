@@ -81,3 +81,10 @@ all tones in flight never coincide, so the reciprocal stage has no multiplier
 of its own. At U = 1 the reciprocal stage keeps its own multiplier, and an
 older product may use it when the single unit is busy, which the placement
 check showed to be necessary for tile 3.
+
+The fix of DR-1 did not survive routing. With 35 to 45 um RAM channels and a
+60 um south channel the top's global route overflowed (38,033 gcells placed,
+143,580 after the tree), so the RAM channels are now 129.3 um, the south
+channel 160 um and the north margin 120 um. The top's utilization falls to
+26.5% at sign-off against the 52% target, which stays open. The derivation is
+in the specification's section 13.2.

@@ -586,9 +586,9 @@ and tile footprints and their halos. The targets are 58% in the tile and 52%
 in the top. The tile's outline is set for 58% at placement. The top's free
 core is set by the RAM strip and the tile row rather than by its own logic,
 so its utilization follows from the cells that it holds. The routable
-outline above leaves the top at about 21% (344,000 um2 of placed cells in
-1.63 mm2 of free core), against 52% for the outline with 45.3 um channels
-that could not be routed.
+outline above leaves the top at 21% after placement (344,000 um2 of cells
+in 1.63 mm2 of free core) and 26.5% at sign-off, against 52% for the outline
+with 45.3 um channels that could not be routed.
 
 14 Timing budgets
 =================

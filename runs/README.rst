@@ -34,6 +34,13 @@ record of each run that decided something follows the table.
    R12  d224d07       vrx_tile    sign-off      -0.379     -2.46    +0.033    0            0          292,790 um2  Slews held to half the limit
    R13  3847d14       vrx_tile    sign-off      -0.294     -0.97    +0.004    0            0          293,430 um2  No sg13g2_buf_1 in repair trees
    R14  2ab47a5       vrx_slice   global route  0.00       0.00     n/a       16,630       n/a        n/a          Trial: 129.3 um RAM channels, placed
+   R15  de592b5       vrx_slice   global route  n/a        n/a      n/a       308          n/a        n/a          Floorplan trials, placed; 420 after the tree
+   R16  0f77411       vrx_tile    sign-off      +0.096     n/a      -0.059    0            n/a        296,132 um2  Trial: useful skew, timing checks only
+   R17  76d8d93       vrx_tile    sign-off      -0.294     -0.97    +0.004    0            0          293,434 um2  make signoff, clean clone; OPEN
+   R17  76d8d93       vrx_slice   clock tree    0.00       0.00     +0.04     n/a          n/a        n/a          1,184 hold cells
+   R17  76d8d93       vrx_slice   global route  -1.01      -54.0    -1.96     85 gcells    n/a        n/a          Congestion left to the detailed router
+   R17  76d8d93       vrx_slice   sign-off      -1.382     -161.5   -0.242    0            n/a        430,523 um2  First routed top; DRC unfinished
+   R18  1e8e912       vrx_slice   global route  0.00       0.00     -1.24     n/a          n/a        n/a          Trial: RAM clock taps at the pins
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
@@ -46,3 +53,6 @@ Records
 - r05_tile_route.rst: first routed tile and its sign-off (R7, R8)
 - r06_top_placement.rst: top placement that converges (R9, R10)
 - r07_first_full_pass.rst: first make signoff from a clean checkout (R11 to R14)
+- r08_top_floorplan.rst: routing room in the RAM strip (R15)
+- r09_tile_setup_trial.rst: tile setup trial with useful skew (R16)
+- r10_first_routed_top.rst: first routed top and its sign-off (R17, R18)
