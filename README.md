@@ -41,7 +41,8 @@ Closed:
 - The top routes with no router violation and goes to GDS (R17), on a
   6,029.76 x 1,131.90 um outline (5.3:1). In its sign-off, LVS, grid, IR
   drop, routing, power, bench, mutants, coverage and gate simulation pass;
-  its DRC had not finished when these figures were written. The channels,
+  its DRC had not finished when these figures were written, and its wells deck
+  had found 1,448 NW.b1 markers along the R90 RAMs. The channels,
   the straight tile links and the absence of TopMetal2 pass the own layout
   checks, and the scan shift passes through every chain of both levels.
 - Scan stitching with lockup latches, the clock trunk of the top, antenna
@@ -104,7 +105,7 @@ stage that measures it.
 | Samples in to all decisions out | at most 48 cycles | 47 | top bench |
 | Band | 1,536 cycles | 1,536 | top bench |
 | Cells (estimate) | 16,000 a tile, 15,000 in the top, 111,000 in all | 15,059 a tile, 13,926 in the top, 104,280 in all (synthesis) | R5, R11 |
-| DRC and LVS | no violation | tile: 0 violations, LVS clean; top: LVS clean; DRC had not finished when these figures were written | R17 sign-off |
+| DRC and LVS | no violation | tile: 0 violations, LVS clean; top: LVS clean; 1,448 NW.b1 markers from the wells deck, the other decks unfinished | R17 sign-off |
 
 ## Layout of the repository
 
