@@ -57,7 +57,7 @@ cause. The table gives the main figures.
    Slew and capacitance, slow        69 and 48 pins over
    Antennas                          379 nets over the ratio
    Routing, IR drop, power, grid     pass (IR 0.14% VDD, 0.18% VSS)
-   DRC and LVS                       LVS pass; DRC: 1,448 NW.b1 (wells), rest unfinished
+   DRC and LVS                       LVS pass; 1,448 NW.b1 (wells), rest open
    Cell area                         430,523 um2, 26.5% of the free core
    ================================  ==============================================
 
