@@ -441,9 +441,14 @@ flat-selftest:
 # -----------------------------------------------------------------------------
 # make -k signoff builds both levels to GDS, signs each off and runs the
 # project's own checks. A miss on the pending list leaves sign-off OPEN,
-# which still exits 0; every other miss fails its target.
+# which still exits 0; every other miss fails its target. The own checks
+# run after the sign-off runs whatever their verdict, so that one run
+# gives every figure; make signoff still fails if either part failed.
 .PHONY: signoff tile-signoff slice-signoff own-checks
-signoff: tile-signoff slice-signoff own-checks
+signoff:
+	@rc=0; $(MAKE) tile-signoff slice-signoff || rc=1; \
+	 $(MAKE) own-checks || rc=1; \
+	 if [ $$rc -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed" >&2; fi; exit $$rc
 
 tile-signoff: tile-gds tile-abstract
 	signoff run signoff/vrx_tile.toml --out $(SIGNOFF_OUT)/vrx_tile
@@ -451,7 +456,7 @@ tile-signoff: tile-gds tile-abstract
 slice-signoff: slice-gds tile-signoff
 	signoff run signoff/vrx_slice.toml --out $(SIGNOFF_OUT)/vrx_slice
 
-own-checks: tile-signoff slice-signoff
+own-checks:
 	$(MAKE) -k own-layout-checks flat-timing ir-total clock-slew tile-scan-sim slice-scan-sim xcheck
 
 # -----------------------------------------------------------------------------
