@@ -117,3 +117,57 @@ proc remove_rebuffer_chains {} {
     }
     return [llength $cells]
 }
+
+# -----------------------------------------------------------------------------
+# Hold leftovers
+# -----------------------------------------------------------------------------
+# repair_timing -hold can stop with endpoints still short of hold (RSZ-0064),
+# most of them scan data pins whose launch and capture flops hang on
+# different clock taps. Each round puts one delay cell in front of every
+# endpoint still short by more than the margin, where the endpoint has
+# setup slack to spare at every corner, and routes the new nets
+# incrementally. Returns the number of cells inserted.
+proc hold_leftovers {cell rounds margin setup_reserve finish} {
+    set block [ord::get_db_block]
+    set added 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -global_routing
+        set paths [find_timing_paths -path_delay min -slack_max $margin \
+                       -group_path_count 100000 -endpoint_path_count 1]
+        # Path ends do not outlive a timing update, which a slack query can
+        # start, so their pins are taken first.
+        set ends {}
+        foreach path $paths {
+            lappend ends [get_property $path endpoint]
+        }
+        set loads {}
+        foreach pin $ends {
+            if {[get_property $pin is_port]} continue
+            if {[get_property $pin slack_max] < $setup_reserve} continue
+            lappend loads $pin
+        }
+        puts "hold leftovers, round $round: [llength $paths] endpoints short, [llength $loads] with setup to spare"
+        if {[llength $loads] == 0} break
+        global_route -start_incremental
+        # The inserts legalise each new cell, which needs the placer's grid.
+        detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
+        foreach pin $loads {
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [$box xMin]
+                set y [$box yMin]
+            }
+            incr added
+            insert_buffer -buffer_cell $cell -load_pins $pin \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name hold_leftover_$added -net_name hold_leftover_net_$added
+        }
+        detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
+        global_route {*}$finish
+    }
+    estimate_parasitics -global_routing
+    puts "hold leftovers: $added delay cells"
+    return $added
+}

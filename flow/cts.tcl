@@ -51,6 +51,26 @@ if {[setting CLOCK_TRUNK] ne "none"} {
 }
 
 # -----------------------------------------------------------------------------
+# Useful skew
+# -----------------------------------------------------------------------------
+# The tree builder ignores latencies set on pins, so a gated tree that comes
+# out early is delayed by buffers between its gate and its root, one net at a
+# time and before the repairs below.
+if {[info exists ::cfg(CLOCK_DELAYS)]} {
+    set index 0
+    foreach {net count} [setting CLOCK_DELAYS] {
+        if {[[ord::get_db_block] findNet $net] eq "NULL"} {
+            error "clock delay net $net does not exist"
+        }
+        for {set step 1} {$step <= $count} {incr step} {
+            incr index
+            insert_buffer -net $net -buffer_cell [setting CLOCK_DELAY_CELL] \
+                -buffer_name clkdelay_$index -net_name clkdelay_net_$index
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Timing repair with propagated clocks
 # -----------------------------------------------------------------------------
 # The constraints are read again with the tree in place, so that every clock

@@ -60,6 +60,10 @@ repair_timing -hold -hold_margin [setting HOLD_MARGIN] \
 global_route -start_incremental
 detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
 global_route {*}$finish
+if {[setting HOLD_LEFTOVER_ROUNDS] > 0} {
+    hold_leftovers [setting HOLD_LEFTOVER_CELL] [setting HOLD_LEFTOVER_ROUNDS] \
+        [setting HOLD_MARGIN] [setting HOLD_LEFTOVER_RESERVE] $finish
+}
 foreach name [setting HELD_PORTS] {
     set_case_analysis 0 [get_ports $name]
 }
