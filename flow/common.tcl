@@ -123,7 +123,8 @@ proc remove_rebuffer_chains {} {
 # -----------------------------------------------------------------------------
 # repair_timing -hold can stop with endpoints still short of hold (RSZ-0064),
 # most of them scan data pins whose launch and capture flops hang on
-# different clock taps. Each round puts one delay cell in front of every
+# different clock taps, and some output ports. Each round puts one delay
+# cell in front of every
 # endpoint still short by more than the margin, where the endpoint has
 # setup slack to spare at every corner, and routes the new nets
 # incrementally. Returns the number of cells inserted.
@@ -142,7 +143,6 @@ proc hold_leftovers {cell rounds margin setup_reserve finish} {
         }
         set loads {}
         foreach pin $ends {
-            if {[get_property $pin is_port]} continue
             if {[get_property $pin slack_max] < $setup_reserve} continue
             lappend loads $pin
         }
@@ -152,6 +152,19 @@ proc hold_leftovers {cell rounds margin setup_reserve finish} {
         # The inserts legalise each new cell, which needs the placer's grid.
         detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
         foreach pin $loads {
+            incr added
+            if {[get_property $pin is_port]} {
+                # An output port: the cell goes between the port and its
+                # driver, beside the port.
+                set box [[$block findBTerm [get_full_name $pin]] getBBox]
+                set core [$block getCoreArea]
+                set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
+                set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
+                insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] \
+                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                    -buffer_name hold_leftover_$added -net_name hold_leftover_net_$added
+                continue
+            }
             set iterm [sta::sta_to_db_pin $pin]
             lassign [$iterm getAvgXY] found x y
             if {!$found} {
@@ -159,7 +172,6 @@ proc hold_leftovers {cell rounds margin setup_reserve finish} {
                 set x [$box xMin]
                 set y [$box yMin]
             }
-            incr added
             insert_buffer -buffer_cell $cell -load_pins $pin \
                 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
                 -buffer_name hold_leftover_$added -net_name hold_leftover_net_$added

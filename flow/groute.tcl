@@ -60,6 +60,17 @@ repair_timing -hold -hold_margin [setting HOLD_MARGIN] \
 global_route -start_incremental
 detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
 global_route {*}$finish
+
+# Where congestion is allowed, nets rerouted after the repair can come out
+# longer than estimated, so slew and load are repaired once more on the
+# final guides.
+if {[setting ALLOW_CONGESTION]} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
+    global_route -start_incremental
+    detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
+    global_route {*}$finish
+}
 if {[setting HOLD_LEFTOVER_ROUNDS] > 0} {
     hold_leftovers [setting HOLD_LEFTOVER_CELL] [setting HOLD_LEFTOVER_ROUNDS] \
         [setting HOLD_MARGIN] [setting HOLD_LEFTOVER_RESERVE] $finish
@@ -71,11 +82,14 @@ foreach name [setting HELD_PORTS] {
 # -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------
-# The repair's own reroute stops on a congested gcell (GRT-0232), so where
-# congestion is allowed the diodes wait for the detailed route.
-if {![setting ALLOW_CONGESTION]} {
-    repair_antennas -iterations 5 -ratio_margin [setting ANTENNA_MARGIN]
+# Jumpers and diodes on the global route. Where congestion is allowed, the
+# repair's own reroute must allow it too, or it stops on a congested gcell
+# (GRT-0232).
+set antenna_options [list -iterations 5 -ratio_margin [setting ANTENNA_MARGIN]]
+if {[setting ALLOW_CONGESTION]} {
+    lappend antenna_options -allow_congestion
 }
+repair_antennas {*}$antenna_options
 check_placement -verbose
 check_antennas -report_file [report_file groute_antennas.txt]
 
