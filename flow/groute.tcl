@@ -38,9 +38,17 @@ if {[setting ALLOW_CONGESTION]} {
 global_route {*}$options
 
 # -----------------------------------------------------------------------------
-# Repair with routed parasitics
+# Repair
 # -----------------------------------------------------------------------------
-estimate_parasitics -global_routing
+# With routed parasitics every change reroutes its nets at once; on the top
+# that took two hours for the first pass of repairs (R17), so a level may
+# repair on placement parasitics and have its changed nets rerouted together
+# afterwards. The second slew pass and the hold leftovers below always read
+# the routes.
+proc repair_parasitics {} {
+    estimate_parasitics -[setting REPAIR_PARASITICS]
+}
+repair_parasitics
 foreach name [setting HELD_PORTS] {
     unset_case_analysis [get_ports $name]
 }
@@ -51,7 +59,7 @@ global_route {*}$finish
 
 # No new buffers here: chains of them, which this repair left on side paths,
 # could not be taken out again once the nets are globally routed.
-estimate_parasitics -global_routing
+repair_parasitics
 repair_timing -setup -setup_margin [setting SETUP_MARGIN] -repair_tns 100 \
     -sequence unbuffer,sizeup,swap,clone -max_utilization [setting MAX_UTILIZATION]
 
