@@ -48,11 +48,21 @@ global_route {*}$options
 proc repair_parasitics {} {
     estimate_parasitics -[setting REPAIR_PARASITICS]
 }
+# The global router learns of the nets that a repair on placement
+# parasitics made only when it routes them: it is made to route them here,
+# or moving their cells afterwards stops the tool (a crash in
+# GlobalRouter::addDirtyNet).
+proc route_repaired {} {
+    if {[setting REPAIR_PARASITICS] ne "global_routing"} {
+        estimate_parasitics -global_routing
+    }
+}
 repair_parasitics
 foreach name [setting HELD_PORTS] {
     unset_case_analysis [get_ports $name]
 }
 repair_design -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
+route_repaired
 global_route -start_incremental
 detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
 global_route {*}$finish
@@ -65,6 +75,7 @@ repair_timing -setup -setup_margin [setting SETUP_MARGIN] -repair_tns 100 \
 
 repair_timing -hold -hold_margin [setting HOLD_MARGIN] \
     -max_utilization [setting MAX_UTILIZATION]
+route_repaired
 global_route -start_incremental
 detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
 global_route {*}$finish
