@@ -45,40 +45,38 @@ global_route {*}$options
 # repair on placement parasitics and have its changed nets rerouted together
 # afterwards. The second slew pass and the hold leftovers below always read
 # the routes.
-proc repair_parasitics {} {
+proc begin_repair {} {
+    if {[setting REPAIR_PARASITICS] ne "global_routing"} {
+        # The router must follow the repair's changes from their start: told
+        # of them only afterwards, it crashed on the new nets when their
+        # cells were legalised (GlobalRouter::addDirtyNet).
+        global_route -start_incremental
+    }
     estimate_parasitics -[setting REPAIR_PARASITICS]
 }
-# The global router learns of the nets that a repair on placement
-# parasitics made only when it routes them: it is made to route them here,
-# or moving their cells afterwards stops the tool (a crash in
-# GlobalRouter::addDirtyNet).
-proc route_repaired {} {
-    if {[setting REPAIR_PARASITICS] ne "global_routing"} {
-        estimate_parasitics -global_routing
+proc end_repair {finish} {
+    if {[setting REPAIR_PARASITICS] eq "global_routing"} {
+        global_route -start_incremental
     }
+    detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
+    global_route {*}$finish
 }
-repair_parasitics
+begin_repair
 foreach name [setting HELD_PORTS] {
     unset_case_analysis [get_ports $name]
 }
 repair_design -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
-route_repaired
-global_route -start_incremental
-detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
-global_route {*}$finish
+end_repair $finish
 
 # No new buffers here: chains of them, which this repair left on side paths,
 # could not be taken out again once the nets are globally routed.
-repair_parasitics
+begin_repair
 repair_timing -setup -setup_margin [setting SETUP_MARGIN] -repair_tns 100 \
     -sequence unbuffer,sizeup,swap,clone -max_utilization [setting MAX_UTILIZATION]
 
 repair_timing -hold -hold_margin [setting HOLD_MARGIN] \
     -max_utilization [setting MAX_UTILIZATION]
-route_repaired
-global_route -start_incremental
-detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
-global_route {*}$finish
+end_repair $finish
 
 # Where congestion is allowed, nets rerouted after the repair can come out
 # longer than estimated, so slew and load are repaired once more on the
