@@ -6,8 +6,9 @@
 # runs east in the north margin to the middle of the tile row. There it splits
 # into two branches of equal length, each ending above the middle tile of its
 # half, and each branch feeds three taps, one above each tile's clock pin.
-# The top's own registers and the RAMs hang on taps of their own, whose trees
-# the tree builder makes. balance_trunk then pads the taps with delay cells:
+# The top's own registers (one tap for each column of the RAM strip, and one
+# east of the tiles) and the RAMs hang on taps of their own, whose trees the
+# tree builder makes. balance_trunk then pads the taps with delay cells:
 # the six tile pins to the latest of them, the top's registers to a tile's
 # internal insertion later, and the RAM clock pins a little earlier.
 
@@ -167,19 +168,64 @@ proc build_trunk {} {
     }
     set trees {}
 
-    set west_net [trunk_net clk_west]
+    # The top's registers west of the last tile spread over 3 mm of the RAM
+    # strip. On one tap their tree came out with 1.2 ns between its earliest
+    # and latest leaves (R17): the tree builder had put a branch buffer in one
+    # RAM channel and its six leaf buffers 1.35 mm away beyond the next RAM.
+    # They now hang on one tap for each column of WEST_COLUMN um. Each tap stands at the register nearest its column's
+    # centre of gravity, fed from a spine in the north margin by a run along
+    # the margin and a drop, so that each tree is small and each is padded
+    # to the same target on its own.
     set east_net [trunk_net clk_east]
+    set west_logic {}
     set east_logic {}
     foreach iterm $logic {
         if {[lindex [$iterm getAvgXY] 1] > $tile_east} {
             $iterm connect $east_net
             lappend east_logic $iterm
         } else {
-            $iterm connect $west_net
+            lappend west_logic $iterm
         }
     }
-    trunk_buffer clk_west_tap [setting TAP_BUFFER] $x_logic $y_trunk $logic_source $west_net
-    lappend trees clk_west
+    # Columns are centred on the channels between the coefficient RAMs: their
+    # edges run through the middles of the RAMs, which hold no register, so
+    # that no tree has to reach around a RAM.
+    set ram_centres {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq [setting COF_RAM]} {
+            set box [$inst getBBox]
+            lappend ram_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    if {![llength $ram_centres]} {
+        error "no [setting COF_RAM] to align the west columns with"
+    }
+    set columns [west_columns $west_logic [tcl::mathfunc::min {*}$ram_centres]]
+    if {[llength $columns] > 7} {
+        error "[llength $columns] west columns, more than one spine buffer can drive"
+    }
+    set west_spine [trunk_net clk_west_spine]
+    trunk_buffer clk_west_spine_buf [setting TRUNK_BUFFER] $x_logic $y_trunk $logic_source $west_spine
+    set index 0
+    foreach column $columns {
+        lassign [nearest_sink $column] x_tap y_tap
+        set feed $west_spine
+        if {abs($x_tap - $x_logic) > [ord::microns_to_dbu [setting RAM_DROP_STEP]]} {
+            set feed [trunk_chain clk_west${index}_run $feed $x_logic $y_trunk $x_tap $y_trunk]
+        }
+        set drop [expr {abs($y_trunk - $y_tap)}]
+        set count [expr {int(ceil(double($drop) / [ord::microns_to_dbu [setting RAM_DROP_STEP]]))}]
+        if {$count > 1} {
+            set feed [trunk_chain clk_west${index}_drop $feed $x_tap $y_trunk $x_tap $y_tap [expr {$count - 1}]]
+        }
+        set net [trunk_net clk_west$index]
+        trunk_buffer clk_west${index}_tap [setting TAP_BUFFER] $x_tap $y_tap $feed $net
+        foreach iterm $column {
+            $iterm connect $net
+        }
+        lappend trees clk_west$index
+        incr index
+    }
     if {[llength $east_logic]} {
         set x_east [centre_x $east_logic]
         set feed [trunk_chain clk_trunk_e $right $x_right $y_trunk $x_east $y_trunk]
@@ -227,6 +273,57 @@ proc centre_x {iterms {limit ""}} {
         error "no sinks to centre a tap on"
     }
     return [expr {int($total / $count)}]
+}
+
+# Sinks in columns of WEST_COLUMN um whose edges lie at x_edge and every
+# WEST_COLUMN from it. A column with fewer than WEST_COLUMN_MIN sinks joins
+# its western neighbour (the first, its eastern one).
+proc west_columns {iterms x_edge} {
+    set width [ord::microns_to_dbu [setting WEST_COLUMN]]
+    set bins [dict create]
+    foreach iterm $iterms {
+        set x [lindex [$iterm getAvgXY] 1]
+        dict lappend bins [expr {int(floor(double($x - $x_edge) / $width))}] $iterm
+    }
+    set columns {}
+    foreach key [lsort -integer [dict keys $bins]] {
+        lappend columns [dict get $bins $key]
+    }
+    set merged {}
+    foreach column $columns {
+        if {[llength $merged] && [llength $column] < [setting WEST_COLUMN_MIN]} {
+            lset merged end [concat [lindex $merged end] $column]
+        } else {
+            lappend merged $column
+        }
+    }
+    if {[llength $merged] > 1 && [llength [lindex $merged 0]] < [setting WEST_COLUMN_MIN]} {
+        set merged [lreplace $merged 0 1 [concat [lindex $merged 0] [lindex $merged 1]]]
+    }
+    return $merged
+}
+
+# The place of the sink nearest the sinks' centre of gravity, in DBU
+proc nearest_sink {iterms} {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $iterms]}]
+    set cy [expr {$sy / [llength $iterms]}]
+    set best ""
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set place [list $x $y]
+        }
+    }
+    return $place
 }
 
 # -----------------------------------------------------------------------------
@@ -300,7 +397,10 @@ proc balance_trunk {} {
     puts $handle [format "tile pins after padding:  %s ns" [join [lmap value $arrivals {format %.3f $value}] " "]]
 
     set registers [expr {$latest + [tile_insertion]}]
-    set targets [list clk_west_tap clk_west $registers]
+    set targets {}
+    for {set index 0} {[[ord::get_db_block] findNet clk_west$index] ne "NULL"} {incr index} {
+        lappend targets clk_west${index}_tap clk_west$index $registers
+    }
     for {set index 0} {[[ord::get_db_block] findNet clk_ram$index] ne "NULL"} {incr index} {
         lappend targets clk_ram${index}_tap clk_ram$index [expr {$registers - [setting RAM_EARLY]}]
     }
