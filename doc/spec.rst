@@ -644,9 +644,12 @@ drives a chain of repeaters up the west strip and east along the north
 margin, one every 1,000 um, to the middle of the tile row, where the trunk
 splits into two branches of equal length. Each branch ends above the middle
 tile of its half and feeds three taps, one above each tile's clock pin on the
-north edge. The top's own registers west of the tile row, those of the east
-strip and the RAM clock pins hang on taps of their own, whose trees the tree
-builder makes from the tap down. After the trees are built, each tap is
+north edge. The top's own registers west of the tile row hang on one tap
+for each column of 756 um, the RAM pitch, whose edges run through the
+middles of the coefficient RAMs; each such tap stands at the register
+nearest its column's centre and is fed from a spine in the north margin.
+The registers of the east strip and each RAM clock pin hang on taps of their
+own. The tree builder makes each tree from its tap down. After the trees are built, each tap is
 padded with delay cells: the six tile pins to the latest of them, the top's
 registers to a tile's mean internal insertion later, and the RAM clock pins
 0.3 ns earlier than the top's registers. The tile's insertion is read from
@@ -658,8 +661,11 @@ The tile uses Metal1 rails, Metal4 vertical straps and Metal5 horizontal
 straps, and its supply pins are the Metal5 straps. The top adds Metal5 straps
 in its own regions and TopMetal1 vertical straps over the whole block. One
 TopMetal1 ``VDD`` strap covers the 38.8 um ``VDD!`` band of each R90 RAM,
-which needs the RAM pitch to be a whole number of the 84 um strap pitch, and
-a Metal5 macro grid crosses the Metal4 supply stripes of the MX row.
+which needs the RAM pitch to be a whole number of the 84 um strap pitch.
+Over each R90 RAM, Metal5 stripes lie along every one of its Metal4 supply
+lines (``VDD!`` and ``VDDARRAY!`` share a line, ``VSS!`` has the next), so
+that every array well is tied; a Metal5 macro grid crosses the Metal4
+supply stripes of the MX row.
 TopMetal2 is left to the chip. The 3% static IR-drop limit is shared as 1.5%
 in the tile and 1.5% in the top.
 

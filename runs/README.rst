@@ -41,6 +41,11 @@ record of each run that decided something follows the table.
    R17  76d8d93       vrx_slice   global route  -1.01      -54.0    -1.96     85 gcells    n/a        n/a          Congestion left to the detailed router
    R17  76d8d93       vrx_slice   sign-off      -1.382     -161.5   -0.242    0            n/a        430,523 um2  First routed top; DRC unfinished
    R18  1e8e912       vrx_slice   global route  0.00       0.00     -1.24     n/a          n/a        n/a          Trial: RAM clock taps at the pins
+   R19  1e8e912       vrx_slice   global route  -0.21      n/a      +0.03     n/a          n/a        n/a          Trial: hold leftovers, antennas on R18
+   R20  74c0fc5       vrx_tile    sign-off      +0.069     0.00     +0.012    0            0          296,611 um2  Useful skew, hold leftovers; PASS
+   R21  39561b5       vrx_slice   global route  -1.354     n/a      n/a       n/a          n/a        n/a          Trial: stopped in repair after ~1 h
+   R22  3410cac       vrx_slice   global route  -1.340     -952     +0.030    n/a          n/a        n/a          Trial: one west tree; placement RC
+   R23  3410cac       vrx_slice   global route  -1.392     -546     +0.030    n/a          n/a        n/a          Trial: a tree per RAM column; placement RC
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
@@ -56,3 +61,4 @@ Records
 - r08_top_floorplan.rst: routing room in the RAM strip (R15)
 - r09_tile_setup_trial.rst: tile setup trial with useful skew (R16)
 - r10_first_routed_top.rst: first routed top and its sign-off (R17, R18)
+- r11_closing_trials.rst: hold leftovers, antennas, tile timing, top repairs and clock columns (R19 to R23), and the second full pass (R24)

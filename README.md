@@ -20,11 +20,15 @@ and the six tiles with their 10 um channels, under the supply grid.
 
 ## Status
 
-The design is **not signed off**. The figures below come from run R17, a
-`make -k signoff` in a clean clone whose last stages ran at commit
-76d8d93. Its tile stages were built in the same clone from commit 0f77411
-on and renewed wherever their inputs changed, and the tile's views came out
-byte for byte the same each time. runs/README.rst lists every run.
+The design is **not signed off**. The tile signs off (SIGNOFF PASS); the top
+does not yet. Figures name their run; runs/README.rst lists every run and
+runs/r11_closing_trials.rst holds the latest records.
+
+R24 is the second full pass: `make -k -j2 NUM_CORES=8 signoff` in a fresh
+clone that began empty at commit 4902cb2 and was brought forward to commit
+2beda4b, each stage kept or redone by the content of its inputs. The tile
+was built once at 4902cb2 (none of its inputs changed after), and the top
+from its clock tree on at 2beda4b. R24-PENDING
 
 Closed:
 
@@ -35,77 +39,39 @@ Closed:
 - RTL freeze: the RTL, benches and model are frozen as of commit 8674c22,
   and none of them has changed since. Later RTL changes need a reason from a
   report, a review or a failing test.
-- Both levels go to GDS. The tile's sign-off passes every check but setup
-  timing, including DRC, LVS, antennas, routing, equivalence, the RTL
-  comparison, crossings, hold at both corners and IR drop.
-- The top routes with no router violation and goes to GDS (R17), on a
-  6,029.76 x 1,131.90 um outline (5.3:1). In its sign-off, LVS, grid, IR
-  drop, routing, power, bench, mutants, coverage and gate simulation pass;
-  its DRC had not finished when these figures were written, and its wells deck
-  had found 1,448 NW.b1 markers along the R90 RAMs. The channels,
-  the straight tile links and the absence of TopMetal2 pass the own layout
-  checks, and the scan shift passes through every chain of both levels.
-- Scan stitching with lockup latches, the clock trunk of the top, antenna
-  diodes at the tile edges, and the project's own checks, each seen to fail
-  on a bad input.
+- The tile signs off: SIGNOFF PASS with all 28 checks (R20 at commit 74c0fc5,
+  and again in R24), setup +0.069 ns at the slow corner, hold +0.012 ns at the
+  fast corner, DRC, LVS, antennas, IR drop, equivalence and the RTL
+  comparison included. Useful skew on two gated clock nets and the
+  hold-leftover round at global route closed its last setup and hold misses.
+- At the top, the crossings of the AHB-to-core handshake, the unread
+  `ahb_htrans[0]` and the tiles' scan inputs are listed in
+  signoff/vrx_slice.toml with their reasons; crossings, structure, equiv and
+  rtl passed on the R17 layout with them (`signoff run --only`).
+- Every supply line of the turned coefficient RAMs is joined to the grid (all
+  64 `VDDARRAY!`, `VDD!` and `VSS!` lines of each), which removes the cause of
+  R17's 1,448 NW.b1 markers: half of the array wells had floated.
+- Scan stitching with lockup latches, the clock trunk of the top with one tree
+  per RAM column, antenna repair on the top's global route, and the project's
+  own checks, each seen to fail on a bad input.
 
 Open:
 
-- Tile setup at the slow corner: -0.294 ns on 9 of 3,168 endpoints (R17),
-  listed in signoff/pending. A trial with useful skew on two gated branches
-  closed setup (+0.096 ns) but opened a hold miss on one scan path
-  (runs/r09_tile_setup_trial.rst), so it is not in the flow yet.
-- The tile's utilization at sign-off is 64.5% against the 58% target; it is
-  58% at placement, and the tree, the hold cells and the repairs add the rest.
-- The top's utilization is 26.5% at sign-off against 52%. The outline that
-  routes has 129.3 um RAM channels and a 160 um south channel, and the 52%
-  outline overflowed the global route by 38,033 (runs/r08_top_floorplan.rst).
-- The top's sign-off ended FAIL in R17, because its misses were not yet
-  listed; each is now in signoff/pending with its figure and cause. Setup is
-  -1.382 ns on 249 endpoints and hold -0.242 ns on 4 scan endpoints, with
-  output hold, port-register skew (0.957 ns against 0.5 ns), clock slew,
-  slew and capacitance on long nets, 379 antenna nets, the unread
-  `ahb_htrans[0]`, unlisted AHB-to-core crossings and the tile's scan inputs
-  in the equivalence check also open. The top's own registers are clocked
-  3.3 ns late to match the tiles, which sets input hold against setup, and
-  the south RAMs' clock taps drove 1 mm of wire. A change that puts the RAM
-  taps at their pins is in the flow after 76d8d93 and was run to global
-  route only (R18, runs/r10_first_routed_top.rst).
-- Flat timing of both levels (R17): setup -1.480 ns, hold -0.272 ns, and
-  core_clk skew 1.659 ns at the slow corner against 0.8 ns, from the RAMs'
-  early clock pins to the late port registers. Insertion (4.526 ns) passes.
-  The own sum of both levels' IR drop did not run.
-- The top's antenna repair after detailed routing is switched off, because
-  each round re-routed the whole block.
+- The tile's utilization at sign-off is about 65% against the 58% target; it
+  is 58% at placement, and the tree, the hold cells and the repairs add the
+  rest.
+- The top's utilization is 26.5% at sign-off (R17) against 52%. The outline
+  that routes has 129.3 um RAM channels and a 160 um south channel, and the
+  52% outline overflowed the global route by 38,033
+  (runs/r08_top_floorplan.rst).
+- Long top nets keep slews over the limit after the second repair pass at
+  global route (up to 5 ns at global route in R24), where the routes detour
+  around congestion.
+- The hold-leftover round is off at the top: each cell there reroutes its nets
+  through all 30 congestion rounds, about 2 minutes a cell (R23).
 - The functional-mode isolation run of the scan simulation toggles only about
   40% of the top's flops and writes no RAM, so it is weak evidence at the top
   level.
-
-## Targets and measured results
-
-Each figure names its run. "Not measured" means the run did not reach the
-stage that measures it.
-
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock, setup at slow corner, tile | 11.322 ns, slack >= 0 | -0.294 ns | R17 sign-off |
-| Core clock, setup at slow corner, top | 11.322 ns, slack >= 0 | -1.382 ns (249 endpoints) | R17 sign-off |
-| Hold at fast corner, tile | slack >= 0 | +0.004 ns | R17 sign-off |
-| Hold at fast corner, top | slack >= 0 | -0.242 ns (4 scan endpoints) | R17 sign-off |
-| Scan shift | 25 MHz | tile: setup +1.03 ns, hold +0.030 ns; top: hold -0.242 ns | R11, R17 sign-off |
-| Outline | about 5:1 | 6,029.76 x 1,131.90 um, 5.3:1 | R17 |
-| Utilization, tile | 58% | 58% placed, 64.5% at sign-off | R6, R17 |
-| Utilization, top | 52% | 26.5% at sign-off | R17 |
-| Channels between tiles | at most 20 um | 10.08 um, no cells | R17 layout checks |
-| Tile links on one track | every link | every link straight on one Metal3 track | R17 layout checks |
-| TopMetal2 | none in the block | none at either level | R17 layout checks |
-| Core clock skew, insertion | 0.8 ns, 4.6 ns on the flat design | skew 1.659 ns at slow, 1.047 ns at fast; insertion at most 4.526 ns; flat setup -1.480 ns, hold -0.272 ns | R17 |
-| Static IR drop | 3% for both levels | tile 0.06%, top 0.14% (VDD) and 0.18% (VSS), each from its own sign-off; the own sum (scripts/ir_total.py) did not run | R17 |
-| Decision hop | at most 7 cycles | 5 | tile bench |
-| Samples in to all decisions out | at most 48 cycles | 47 | top bench |
-| Band | 1,536 cycles | 1,536 | top bench |
-| Cells (estimate) | 16,000 a tile, 15,000 in the top, 111,000 in all | 15,059 a tile, 13,926 in the top, 104,280 in all (synthesis) | R5, R11 |
-| DRC and LVS | no violation | tile: 0 violations, LVS clean; top: LVS clean; 1,448 NW.b1 markers from the wells deck, the other decks unfinished | R17 sign-off |
 
 ## Layout of the repository
 
