@@ -92,4 +92,5 @@ with the test inputs free; the repair could not mend it (RSZ-0062).
 R24: second full pass
 =====================
 
-RESULTS-PENDING
+R24 had reached the top's detailed route when this record was written; its
+figures follow in the README and here once its sign-off has run.

@@ -28,7 +28,9 @@ R24 is the second full pass: `make -k -j2 NUM_CORES=8 signoff` in a fresh
 clone that began empty at commit 4902cb2 and was brought forward to commit
 2beda4b, each stage kept or redone by the content of its inputs. The tile
 was built once at 4902cb2 (none of its inputs changed after), and the top
-from its clock tree on at 2beda4b. R24-PENDING
+from its clock tree on at 4ed899c and from global route on at 2beda4b.
+The tile passed its sign-off in R24 with the figures of R20; the top's
+figures below are from R17 unless they name R24.
 
 Closed:
 
