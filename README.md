@@ -75,6 +75,32 @@ Open:
   40% of the top's flops and writes no RAM, so it is weak evidence at the top
   level.
 
+## Targets and measured results
+
+Each figure names its run. "Not measured" means the run did not reach the
+stage that measures it.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock, setup at slow corner, tile | 11.322 ns, slack >= 0 | +0.069 ns | R20, R24 sign-off |
+| Core clock, setup at slow corner, top | 11.322 ns, slack >= 0 | -1.382 ns (249 endpoints) | R17 sign-off |
+| Hold at fast corner, tile | slack >= 0 | +0.012 ns | R20, R24 sign-off |
+| Hold at fast corner, top | slack >= 0 | -0.242 ns (4 scan endpoints) | R17 sign-off |
+| Scan shift | 25 MHz | tile: setup +1.03 ns, hold +0.030 ns; top: hold -0.242 ns | R11, R17 sign-off |
+| Outline | about 5:1 | 6,029.76 x 1,131.90 um, 5.3:1 | R17 |
+| Utilization, tile | 58% | 58% placed, 64.5% at sign-off | R6, R17 |
+| Utilization, top | 52% | 26.5% at sign-off | R17 |
+| Channels between tiles | at most 20 um | 10.08 um, no cells | R17 layout checks |
+| Tile links on one track | every link | every link straight on one Metal3 track | R17 layout checks |
+| TopMetal2 | none in the block | none at either level | R17 layout checks |
+| Core clock skew, insertion | 0.8 ns, 4.6 ns on the flat design | skew 1.659 ns at slow, 1.047 ns at fast; insertion at most 4.526 ns; flat setup -1.480 ns, hold -0.272 ns | R17 |
+| Static IR drop | 3% for both levels | tile 0.06%, top 0.14% (VDD) and 0.18% (VSS), each from its own sign-off; the own sum (scripts/ir_total.py) did not run | R17 |
+| Decision hop | at most 7 cycles | 5 | tile bench |
+| Samples in to all decisions out | at most 48 cycles | 47 | top bench |
+| Band | 1,536 cycles | 1,536 | top bench |
+| Cells (estimate) | 16,000 a tile, 15,000 in the top, 111,000 in all | 15,059 a tile, 13,926 in the top, 104,280 in all (synthesis) | R5, R11 |
+| DRC and LVS | no violation | tile: 0 violations, LVS clean; top: LVS clean; 1,448 NW.b1 markers from the wells deck, the other decks unfinished | R17 sign-off |
+
 ## Layout of the repository
 
 | Path | Contents |
