@@ -92,5 +92,95 @@ with the test inputs free; the repair could not mend it (RSZ-0062).
 R24: second full pass
 =====================
 
-R24 had reached the top's detailed route when this record was written; its
-figures follow in the README and here once its sign-off has run.
+``make -k -j2 NUM_CORES=8 signoff`` in a fresh clone that began empty at
+commit 4902cb2 and was brought forward to commit 2beda4b; each stage was
+kept or redone by the content of its inputs. The tile was built once, at
+4902cb2, since none of its inputs changed after; its sign-off ran again in
+each make invocation with the same figures (SIGNOFF PASS, 28 checks, the
+recorded figures of R20 matched). The top was built from synthesis to
+placement at 4902cb2, its clock tree at 4ed899c (column trees) and from
+global route on at 2beda4b (no hold-leftover rounds at the top).
+
+Top flow
+--------
+
+- Clock tree: four west columns, eight RAM taps and the east tap, each padded
+  to its target (3.325 ns for the registers, 3.025 ns for the RAM pins, at
+  the slow corner with placement parasitics); 1,502 hold cells.
+- Global route: repairs on placement parasitics took minutes (setup: worst
+  -0.957 ns on 491 endpoints after repair, a reset recovery path with the
+  test inputs free; hold: 1,220 cells to +0.030 ns). The second slew pass on
+  routed parasitics found 164 slew and 128 load misses and added 251
+  buffers. The antenna repair put in 339 jumpers and 580 diodes and left no
+  violation on the guides. The stage took about 26 minutes by its files'
+  times, against about two hours in R17.
+- Detailed route: 64 passes in 94 minutes, ending with 5 violations
+  (19,653 after the first pass).
+
+Top sign-off
+------------
+
+The tile passed (SIGNOFF PASS). The top's checks, against R17:
+
+.. table:: Top sign-off, R17 and R24
+   :widths: auto
+
+   ================================  ============================  ============================
+   Figure                            R17                           R24
+   ================================  ============================  ============================
+   Setup, func, slow                 -1.382 ns, 249 endpoints      -1.210 ns, 85 endpoints
+   Hold, fast                        -0.242 ns, 4 scan endpoints   -0.026 ns, 2 scan endpoints
+   Recovery, slow                    pass                          -0.003 ns, 2 endpoints
+   Output hold, fast                 -0.037 ns, 52 of 126          pass
+   Port-register skew                0.957 ns against 0.5 ns       pass
+   Clock slew, typical               188 ps on 11 pins             187.6 ps on 27 pins
+   Slew and load pins, slow          69 and 48                     110 and 64
+   Antennas                          379 nets                      102 nets
+   Router violations                 0                             6 (2 Metal5 shorts)
+   LVS                               pass                          the 2 shorts
+   Crossings, structure              fail (unlisted)               pass
+   Equiv, rtl                        fail (tile scan_in)           pass
+   DRC, wells deck                   1,448 NW.b1                   1,448 NW.b1
+   DRC, back-end deck                not finished                  3 M5.b, 1 TM1.b
+   ================================  ============================  ============================
+
+IR drop, power, grid, gate simulation, mutants, coverage, bench, corners,
+parasitics, constraints and exceptions pass in both.
+
+DRC-PENDING
+
+The 1,448 NW.b1 markers lie inside the four 2048x64 RAMs and did not change
+when every RAM supply line was joined. The kit's 2048x64 GDS passes the same
+deck on its own with no marker. In the top's GDS, six of its subcells
+(``RM_IHPSG13_1P_CTRL``, ``RM_IHPSG13_1P_COLDEC2``, ``RM_IHPSG13_1P_COLCTRL2``,
+``RM_IHPSG13_1P_DLY_MUX`` and two column-driver fills) have children that
+the kit's 2048x64 GDS does not have; one of them,
+``viagen12_CDNS_7558032930737``, is found in the 256x32 RAM's GDS and in
+none of the other files read (the standard cells, the tile, the 256x16,
+256x48 and 256x64 RAMs). The stream stage merges the RAMs' GDS files,
+which use the same cell names, and one version of each name survives. The GDS stage has to give each RAM's cells
+names of their own; that is not done yet.
+
+Own checks
+----------
+
+Run in the R24 clone at commit 2beda4b: utilization fails at both levels
+(tile 65.2%, top 27.7%); channels (10.08 um, no cells), the straight tile
+links and the absence of TopMetal2 pass; the scan shift passes on all 8
+chains of the tile and all 9 of the top, and the tile's isolation run shows
+no difference; the flat timing of both levels gives setup -1.453 ns (func,
+slow), hold -0.062 ns (fast), core_clk skew 0.810 ns at the slow corner
+(from ``err_ram0``'s clock pin to a register in ``u_tile2``) and 0.386 ns at
+the fast corner against 0.8 ns, and insertion at most 4.013 ns.
+
+OWN-PENDING
+
+The setup miss follows chains of ``sg13g2_buf_1`` that the placer's repair
+left on high-fanout nets (about 1.0 to 1.6 ns a stage at 170 to 250 fF),
+the same cause as the tile's last setup miss before R20; the tile bars that
+cell at global placement, the top does not yet. The worst slew and load
+misses are on nets that such buffers drive (``place9730``, an
+``sg13g2_buf_1``, drives 775 fF at the slow corner). The worst clock-slew
+pin, ``_23734_/CLK``, is on the AHB clock's local tree. All six routing
+misses lie over the R90 RAMs, where Metal5 now also holds a supply stripe
+on every RAM supply line.

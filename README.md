@@ -13,7 +13,7 @@ tones takes 1,536 of the 1,840 cycles of a 48 kHz symbol.
 
 ![Top level after detailed routing](doc/img/vrx_slice.png)
 
-The picture (`make pictures`, run R17) shows the routed top level: four
+The picture (`make pictures`, run R24) shows the routed top level: four
 2048x64 coefficient RAMs turned R90 at the west end with 129.3 um channels,
 the error and bit-loading RAMs along the south edge under a 160 um channel,
 and the six tiles with their 10 um channels, under the supply grid.
@@ -29,8 +29,8 @@ clone that began empty at commit 4902cb2 and was brought forward to commit
 2beda4b, each stage kept or redone by the content of its inputs. The tile
 was built once at 4902cb2 (none of its inputs changed after), and the top
 from its clock tree on at 4ed899c and from global route on at 2beda4b.
-The tile passed its sign-off in R24 with the figures of R20; the top's
-figures below are from R17 unless they name R24.
+The tile passed its sign-off in R24 with the figures of R20. The figures
+below come from R24 unless they name another run.
 
 Closed:
 
@@ -49,26 +49,41 @@ Closed:
 - At the top, the crossings of the AHB-to-core handshake, the unread
   `ahb_htrans[0]` and the tiles' scan inputs are listed in
   signoff/vrx_slice.toml with their reasons; crossings, structure, equiv and
-  rtl passed on the R17 layout with them (`signoff run --only`).
-- Every supply line of the turned coefficient RAMs is joined to the grid (all
-  64 `VDDARRAY!`, `VDD!` and `VSS!` lines of each), which removes the cause of
-  R17's 1,448 NW.b1 markers: half of the array wells had floated.
+  rtl pass at the top in R24.
 - Scan stitching with lockup latches, the clock trunk of the top with one tree
   per RAM column, antenna repair on the top's global route, and the project's
   own checks, each seen to fail on a bad input.
 
 Open:
 
-- The tile's utilization at sign-off is about 65% against the 58% target; it
-  is 58% at placement, and the tree, the hold cells and the repairs add the
+- The top's sign-off (R24) fails on setup -1.210 ns on 85 endpoints, hold
+  -0.026 ns on 2 scan endpoints, recovery -0.003 ns on 2 endpoints from
+  `ahb_hresetn`, 110 slew and 64 load misses, clock slew 187.6 ps against
+  150 ps on 27 pins, 102 antenna nets, 6 router violations with 2 Metal5
+  shorts over the turned RAMs (so LVS fails on those shorts), and DRC. The
+  setup, slew and load misses follow chains of `sg13g2_buf_1` that the
+  placer's repair leaves on high-fanout nets, which the tile already bars at
+  global placement and the top does not yet. Each miss is in signoff/pending
+  with its figure and cause. Port-register skew, output hold, crossings,
+  structure, equivalence, the RTL comparison, IR drop, power, grid, gate
+  simulation, mutants and coverage pass.
+- DRC at the top: the wells deck finds 1,448 NW.b1 markers inside the four
+  2048x64 RAMs, in R17 and R24 alike. The kit's RAM passes that deck on its
+  own (0 markers). In the top's GDS, six of that RAM's subcells
+  (`RM_IHPSG13_1P_CTRL`, `RM_IHPSG13_1P_COLDEC2` and others) are the 256x32
+  RAM's cells of the same name: the stream merges the RAMs' GDS files, which
+  share cell names with different contents, and one version of each name
+  survives. The GDS stage must give each RAM's cells names of their own.
+- Flat timing of both levels (R24): setup -1.453 ns, hold -0.062 ns; core
+  clock skew 0.810 ns at the slow corner against 0.8 ns (0.386 ns at the fast
+  corner); insertion at most 4.013 ns passes.
+- The tile's utilization at sign-off is 65.2% against the 58% target; it is
+  58% at placement, and the tree, the hold cells and the repairs add the
   rest.
-- The top's utilization is 26.5% at sign-off (R17) against 52%. The outline
+- The top's utilization is 27.7% at sign-off (R24) against 52%. The outline
   that routes has 129.3 um RAM channels and a 160 um south channel, and the
   52% outline overflowed the global route by 38,033
   (runs/r08_top_floorplan.rst).
-- Long top nets keep slews over the limit after the second repair pass at
-  global route (up to 5 ns at global route in R24), where the routes detour
-  around congestion.
 - The hold-leftover round is off at the top: each cell there reroutes its nets
   through all 30 congestion rounds, about 2 minutes a cell (R23).
 - The functional-mode isolation run of the scan simulation toggles only about
@@ -83,17 +98,17 @@ stage that measures it.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, setup at slow corner, tile | 11.322 ns, slack >= 0 | +0.069 ns | R20, R24 sign-off |
-| Core clock, setup at slow corner, top | 11.322 ns, slack >= 0 | -1.382 ns (249 endpoints) | R17 sign-off |
+| Core clock, setup at slow corner, top | 11.322 ns, slack >= 0 | -1.210 ns (85 endpoints) | R24 sign-off |
 | Hold at fast corner, tile | slack >= 0 | +0.012 ns | R20, R24 sign-off |
-| Hold at fast corner, top | slack >= 0 | -0.242 ns (4 scan endpoints) | R17 sign-off |
-| Scan shift | 25 MHz | tile: setup +1.03 ns, hold +0.030 ns; top: hold -0.242 ns | R11, R17 sign-off |
-| Outline | about 5:1 | 6,029.76 x 1,131.90 um, 5.3:1 | R17 |
-| Utilization, tile | 58% | 58% placed, 64.5% at sign-off | R6, R17 |
-| Utilization, top | 52% | 26.5% at sign-off | R17 |
-| Channels between tiles | at most 20 um | 10.08 um, no cells | R17 layout checks |
-| Tile links on one track | every link | every link straight on one Metal3 track | R17 layout checks |
-| TopMetal2 | none in the block | none at either level | R17 layout checks |
-| Core clock skew, insertion | 0.8 ns, 4.6 ns on the flat design | skew 1.659 ns at slow, 1.047 ns at fast; insertion at most 4.526 ns; flat setup -1.480 ns, hold -0.272 ns | R17 |
+| Hold at fast corner, top | slack >= 0 | -0.026 ns (2 scan endpoints); output hold passes | R24 sign-off |
+| Scan shift | 25 MHz | tile: setup +1.03 ns, hold +0.030 ns; top: hold -0.026 ns (2 endpoints); every chain of both levels shifts in simulation | R11, R24 sign-off and scan simulation |
+| Outline | about 5:1 | 6,029.76 x 1,131.90 um, 5.3:1 | R24 |
+| Utilization, tile | 58% | 58% placed, 65.2% at sign-off | R6, R24 |
+| Utilization, top | 52% | 27.7% at sign-off | R24 |
+| Channels between tiles | at most 20 um | 10.08 um, no cells | R24 layout checks |
+| Tile links on one track | every link | every link straight on one Metal3 track | R24 layout checks |
+| TopMetal2 | none in the block | none at either level | R24 layout checks |
+| Core clock skew, insertion | 0.8 ns, 4.6 ns on the flat design | skew 0.810 ns at slow, 0.386 ns at fast; insertion at most 4.013 ns; flat setup -1.453 ns, hold -0.062 ns | R24 flat timing |
 | Static IR drop | 3% for both levels | tile 0.06%, top 0.14% (VDD) and 0.18% (VSS), each from its own sign-off; the own sum (scripts/ir_total.py) did not run | R17 |
 | Decision hop | at most 7 cycles | 5 | tile bench |
 | Samples in to all decisions out | at most 48 cycles | 47 | top bench |
