@@ -147,7 +147,8 @@ The tile passed (SIGNOFF PASS). The top's checks, against R17:
 IR drop, power, grid, gate simulation, mutants, coverage, bench, corners,
 parasitics, constraints and exceptions pass in both.
 
-DRC-PENDING
+Two of the DRC decks (extra0 and extra4) were still running 55 minutes
+into the top's sign-off when this was written.
 
 The 1,448 NW.b1 markers lie inside the four 2048x64 RAMs and did not change
 when every RAM supply line was joined. The kit's 2048x64 GDS passes the same
@@ -173,7 +174,8 @@ slow), hold -0.062 ns (fast), core_clk skew 0.810 ns at the slow corner
 (from ``err_ram0``'s clock pin to a register in ``u_tile2``) and 0.386 ns at
 the fast corner against 0.8 ns, and insertion at most 4.013 ns.
 
-OWN-PENDING
+The sum of both levels' IR drop (scripts/ir_total.py) reads the top's
+report.json, which the sign-off writes at its end.
 
 The setup miss follows chains of ``sg13g2_buf_1`` that the placer's repair
 left on high-fanout nets (about 1.0 to 1.6 ns a stage at 170 to 250 fF),
