@@ -109,12 +109,12 @@ stage that measures it.
 | Tile links on one track | every link | every link straight on one Metal3 track | R24 layout checks |
 | TopMetal2 | none in the block | none at either level | R24 layout checks |
 | Core clock skew, insertion | 0.8 ns, 4.6 ns on the flat design | skew 0.810 ns at slow, 0.386 ns at fast; insertion at most 4.013 ns; flat setup -1.453 ns, hold -0.062 ns | R24 flat timing |
-| Static IR drop | 3% for both levels | tile 0.06%, top 0.14% (VDD) and 0.18% (VSS), each from its own sign-off; the own sum (scripts/ir_total.py) did not run | R17 |
+| Static IR drop | 3% for both levels | tile 0.06%, top 0.15% (VDD, 1.79 mV) and 0.18% (VSS, 2.15 mV), each from its own sign-off check; the own sum (scripts/ir_total.py) did not run, since the top's report.json was not written | R20, R24 |
 | Decision hop | at most 7 cycles | 5 | tile bench |
 | Samples in to all decisions out | at most 48 cycles | 47 | top bench |
 | Band | 1,536 cycles | 1,536 | top bench |
 | Cells (estimate) | 16,000 a tile, 15,000 in the top, 111,000 in all | 15,059 a tile, 13,926 in the top, 104,280 in all (synthesis) | R5, R11 |
-| DRC and LVS | no violation | tile: 0 violations, LVS clean; top: LVS clean; 1,448 NW.b1 markers from the wells deck, the other decks unfinished | R17 sign-off |
+| DRC and LVS | no violation | tile: 0 violations, LVS clean; top: 1,448 NW.b1 (wells deck, from the GDS merge of the RAMs), 3 M5.b and 1 TM1.b (back-end deck), two decks unfinished; LVS fails on 2 Metal5 shorts | R24 sign-off |
 
 ## Layout of the repository
 
