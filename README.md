@@ -109,7 +109,7 @@ stage that measures it.
 | Tile links on one track | every link | every link straight on one Metal3 track | R24 layout checks |
 | TopMetal2 | none in the block | none at either level | R24 layout checks |
 | Core clock skew, insertion | 0.8 ns, 4.6 ns on the flat design | skew 0.810 ns at slow, 0.386 ns at fast; insertion at most 4.013 ns; flat setup -1.453 ns, hold -0.062 ns | R24 flat timing |
-| Static IR drop | 3% for both levels | tile 0.06%, top 0.15% (VDD, 1.79 mV) and 0.18% (VSS, 2.15 mV), each from its own sign-off check; the own sum (scripts/ir_total.py) did not run, since the top's report.json was not written | R20, R24 |
+| Static IR drop | 3% for both levels | tile 0.05%, top 0.15% (VDD, 1.79 mV) and 0.18% (VSS, 2.15 mV), each from its own sign-off check; the own sum (scripts/ir_total.py) did not run, since the top's report.json was not written | R20, R24 |
 | Decision hop | at most 7 cycles | 5 | tile bench |
 | Samples in to all decisions out | at most 48 cycles | 47 | top bench |
 | Band | 1,536 cycles | 1,536 | top bench |
