@@ -143,7 +143,10 @@ pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 ## Build
 
 `make signoff` builds both levels from the RTL to GDS, runs `signoff` on each
-and then the project's own checks. It takes a few hours. Each stage is kept or
+and then the project's own checks, whatever the sign-off verdicts; it fails if
+either part failed. It takes several hours: in R24 the tile took about 35
+minutes to GDS at 8 threads, the top's detailed route 94 minutes, and the
+top's sign-off over an hour, most of it in DRC. Each stage is kept or
 redone by the content of its inputs. `make tile-gds` and `make slice-gds`
 stop at the GDS of one level.
 
