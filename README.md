@@ -144,7 +144,7 @@ pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 `make signoff` builds both levels from the RTL to GDS, runs `signoff` on each
 and then the project's own checks, whatever the sign-off verdicts; it fails if
-either part failed. It takes several hours: in R24 the tile took about 35
+either part failed. It takes several hours: in R24 the tile took about 25
 minutes to GDS at 8 threads, the top's detailed route 94 minutes, and the
 top's sign-off over an hour, most of it in DRC. Each stage is kept or
 redone by the content of its inputs. `make tile-gds` and `make slice-gds`
