@@ -147,8 +147,11 @@ The tile passed (SIGNOFF PASS). The top's checks, against R17:
 IR drop, power, grid, gate simulation, mutants, coverage, bench, corners,
 parasitics, constraints and exceptions pass in both.
 
-Two of the DRC decks (extra0 and extra4) were still running 55 minutes
-into the top's sign-off when this was written.
+Two of the top's DRC decks (extra0 and extra4, which the sign-off runs flat
+on one thread) had not ended after 73 minutes, when these figures were
+written down, as in R17. The top's sign-off therefore has no verdict and no
+report.json from R24; every other check of it had ended with the results
+above.
 
 The 1,448 NW.b1 markers lie inside the four 2048x64 RAMs and did not change
 when every RAM supply line was joined. The kit's 2048x64 GDS passes the same
@@ -165,7 +168,10 @@ names of their own; that is not done yet.
 Own checks
 ----------
 
-Run in the R24 clone at commit 2beda4b: utilization fails at both levels
+The make's own-check step waits for the top's sign-off, so the own checks
+were run in a second invocation in the R24 clone at commit 2beda4b
+(``make -k own-layout-checks flat-timing clock-slew tile-scan-sim
+slice-scan-sim xcheck``) while the DRC decks ran: utilization fails at both levels
 (tile 65.2%, top 27.7%); channels (10.08 um, no cells), the straight tile
 links and the absence of TopMetal2 pass; the scan shift passes on all 8
 chains of the tile and all 9 of the top, and the tile's isolation run shows
@@ -174,8 +180,21 @@ slow), hold -0.062 ns (fast), core_clk skew 0.810 ns at the slow corner
 (from ``err_ram0``'s clock pin to a register in ``u_tile2``) and 0.386 ns at
 the fast corner against 0.8 ns, and insertion at most 4.013 ns.
 
-The sum of both levels' IR drop (scripts/ir_total.py) reads the top's
-report.json, which the sign-off writes at its end.
+The sum of both levels' IR drop (scripts/ir_total.py) did not run: it reads
+the top's report.json. The top's IR check itself passed, with 1.79 mV (VDD)
+and 2.15 mV (VSS) of worst drop in its logs, 0.15% and 0.18% of 1.2 V; the
+tile's sign-off gave 0.05%.
+
+Next steps
+----------
+
+- The GDS stage gives each RAM's cells names of their own before merging,
+  and a check compares every macro in the final GDS with its kit GDS.
+- Bar ``sg13g2_buf_1`` at the top's global placement, as in the tile.
+- The router's misses over the R90 RAMs: fewer or narrower Metal5 supply
+  stripes there, or an ECO round on the routed database.
+- Incremental routing at the top runs every congestion round again for each
+  change; with fewer rounds there, the hold-leftover round could come back.
 
 The setup miss follows chains of ``sg13g2_buf_1`` that the placer's repair
 left on high-fanout nets (about 1.0 to 1.6 ns a stage at 170 to 250 fF),
