@@ -46,6 +46,10 @@ record of each run that decided something follows the table.
    R21  39561b5       vrx_slice   global route  -1.354     n/a      n/a       n/a          n/a        n/a          Trial: stopped in repair after ~1 h
    R22  3410cac       vrx_slice   global route  -1.340     -952     +0.030    n/a          n/a        n/a          Trial: one west tree; placement RC
    R23  3410cac       vrx_slice   global route  -1.392     -546     +0.030    n/a          n/a        n/a          Trial: a tree per RAM column; placement RC
+   R24  4902cb2       vrx_tile    sign-off      +0.069     0.00     +0.012    0            0          296,611 um2  make signoff, fresh clone; PASS
+   R24  4ed899c       vrx_slice   clock tree    0.00       0.00     +0.05     n/a          n/a        n/a          Column trees; 1,502 hold cells
+   R24  2beda4b       vrx_slice   global route  0.00       0.00     -0.03     congested    n/a        n/a          Repairs on placement RC; 1,220 hold cells
+   R24  2beda4b       vrx_slice   sign-off      -1.210     -38.2    -0.026    n/a          open       449,441 um2  6 router misses; 2 DRC decks open
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
