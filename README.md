@@ -29,6 +29,8 @@ clone that began empty at commit 4902cb2 and was brought forward to commit
 2beda4b, each stage kept or redone by the content of its inputs. The tile
 was built once at 4902cb2 (none of its inputs changed after), and the top
 from its clock tree on at 4ed899c and from global route on at 2beda4b.
+Commits after 2beda4b change only documents, pending rows, the picture and
+one comment in flow/vrx_slice/floorplan.cfg.
 The tile passed its sign-off in R24 with the figures of R20. The top's
 sign-off in R24 ran every check, but two of its DRC decks had not ended
 after 73 minutes when these figures were written down, so it has no verdict
