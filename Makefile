@@ -117,11 +117,14 @@ KLAYOUT_TECH = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 STDCELL_GDS  = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 TECH_LEFS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 TILE_GDS     :=
-SLICE_GDS     = $(SLICE_RAMS:%=$(SRAM)/gds/%.gds) $(tile_DIR)/6_final.gds
+# The kit's RAM files give different subcells the same names, and the stream
+# merges by name: it reads copies whose subcells carry their RAM's name.
+SLICE_RAM_GDS = $(SLICE_RAMS:%=$(slice_DIR)/macros/%.gds)
+SLICE_GDS     = $(SLICE_RAM_GDS) $(tile_DIR)/6_final.gds
 # The RAMs' views name leaf cells that are not placed in the block and have
 # no cell in the RAMs' GDS. The stream stops on an empty cell unless allowed.
 TILE_GDS_ALLOW_EMPTY  :=
-SLICE_GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_.*
+SLICE_GDS_ALLOW_EMPTY := RM_IHPSG13_1P_\w+__RM_IHPSG13_1P_BITKIT_.*
 TILE_CTS_INPUTS  :=
 SLICE_CTS_INPUTS  = flow/vrx_slice/trunk.tcl $(TILE_VIEWS)/vrx_tile_clock_slow.txt
 
@@ -178,6 +181,13 @@ endef
 
 $(eval $(call level_backend,tile,vrx_tile,TILE))
 $(eval $(call level_backend,slice,vrx_slice,SLICE))
+
+$(SLICE_RAM_GDS) &: FORCE
+	@$(STAMP) $(slice_DIR)/macros/gds.stamp --out $(SLICE_RAM_GDS) \
+	  --in flow/macro_gds.py $(SLICE_RAMS:%=$(SRAM)/gds/%.gds) \
+	  --cmd "$(KLAYOUT_PY) flow/macro_gds.py $(slice_DIR)/macros $(SLICE_RAMS:%=$(SRAM)/gds/%.gds)"
+
+$(slice_DIR)/6_final.gds: $(SLICE_RAM_GDS)
 
 # -----------------------------------------------------------------------------
 # Reports of the placed levels

@@ -11,6 +11,14 @@ synth = "build/vrx_slice/1_synth.v"
 odb   = "build/vrx_slice/6_final.odb"
 gds   = "build/vrx_slice/6_final.gds"
 
+# The kit's main deck runs in full. Its extra rules (the maximal deck) are
+# left out at this level, as sign-off leaves them out of every release of
+# over 10,000 cells: two of its parts run flat on one core and had not
+# ended after 73 minutes on this 5.9 mm2 die (R17, R24). The tile, whose
+# cells make up most of the top's logic, runs them at its own level.
+[decks]
+extra_rules = false
+
 # --------------------------------------------------------------------
 # Hardened tile
 # --------------------------------------------------------------------
