@@ -355,9 +355,10 @@ xcheck-selftest: $(tile_DIR)/1_synth.v $(slice_DIR)/1_synth.v
 # Own layout checks
 # -----------------------------------------------------------------------------
 # Checks of the final layouts that sign-off does not make: utilization by the
-# specification's definition, the tile channels, the straight tile links and
-# the absence of TopMetal2. Every check of a target runs, so that one report
-# shows all failures, and the target fails if any of them does.
+# specification's definition, the tile channels, the straight tile links, the
+# absence of TopMetal2 and the RAMs' content in the streamed top. Every check
+# of a target runs, so that one report shows all failures, and the target
+# fails if any of them does.
 LAYOUT_CHECKS    := scripts/layout_checks
 LAYOUT_STAGE     ?= 6_final
 LAYOUT_TIMEOUT   := timeout 1800
@@ -375,7 +376,8 @@ SLICE_LAYOUT_CHECKS = \
   "$(ODB_PY) $(LAYOUT_CHECKS)/utilization.py --level vrx_slice --db $(SLICE_LAYOUT_ODB) --settings flow/vrx_slice/floorplan.cfg" \
   "$(ODB_PY) $(LAYOUT_CHECKS)/channels.py --db $(SLICE_LAYOUT_ODB) --settings flow/vrx_slice/floorplan.cfg" \
   "$(ODB_PY) $(LAYOUT_CHECKS)/tile_tracks.py --db $(SLICE_LAYOUT_ODB)" \
-  "$(KLAYOUT_PY) $(LAYOUT_CHECKS)/topmetal2.py --level vrx_slice --gds $(SLICE_LAYOUT_GDS)"
+  "$(KLAYOUT_PY) $(LAYOUT_CHECKS)/topmetal2.py --level vrx_slice --gds $(SLICE_LAYOUT_GDS)" \
+  "$(KLAYOUT_PY) $(LAYOUT_CHECKS)/macro_cells.py --gds $(SLICE_LAYOUT_GDS) --kit-gds $(SLICE_RAMS:%=$(SRAM)/gds/%.gds)"
 
 run_layout_checks = failed=0; \
   for check in $(1); do \

@@ -376,7 +376,110 @@ proc pad_to {tap target measure} {
     return [expr {$target - [{*}$measure]}]
 }
 
+# -----------------------------------------------------------------------------
+# Local clock leaves
+# -----------------------------------------------------------------------------
+# The tree builder leaves the leaf buffers of a widely spread local clock on
+# its H-tree's branch points, up to 650 um from their registers, and some of
+# its clusters hold a register from the far side of the block (R24). Those
+# leaf nets break the clock slew limit. Each register further than LEAF_PULL
+# from its leaf buffer's cluster moves to the nearest other leaf of the same
+# clock that has room, and each leaf buffer is then placed at the centre of
+# its registers before the trees are legalized again. The leaves of one clock
+# hang on one undivided tree, so any leaf can clock any of its registers.
+proc sink_centre {iterms {median 0}} {
+    set xs [lsort -real [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]]
+    set ys [lsort -real [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]]
+    if {$median} {
+        set middle [expr {[llength $xs] / 2}]
+        return [list [lindex $xs $middle] [lindex $ys $middle]]
+    }
+    return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]]
+}
+
+proc sink_distance {point iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+}
+
+proc local_leaves {clock} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_*_$clock [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        set sinks {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {$iterm eq $output} {
+                continue
+            }
+            if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+                set sinks {}
+                break
+            }
+            lappend sinks $iterm
+        }
+        if {[llength $sinks]} {
+            dict set leaves $inst $sinks
+        }
+    }
+    return $leaves
+}
+
+proc pull_local_leaves {} {
+    set block [ord::get_db_block]
+    set limit [expr {[setting LEAF_PULL] * [$block getDbUnitsPerMicron]}]
+    set fanout [setting CTS_CLUSTER_SIZE]
+    set regrouped 0
+    set moved 0
+    foreach clock [setting LOCAL_CLOCKS] {
+        set leaves [local_leaves $clock]
+        set centres [dict map {inst sinks} $leaves {sink_centre $sinks 1}]
+        set counts [dict map {inst sinks} $leaves {llength $sinks}]
+
+        # Regroup
+        dict for {inst sinks} $leaves {
+            foreach iterm $sinks {
+                set own [sink_distance [dict get $centres $inst] $iterm]
+                set best $inst
+                set best_distance $own
+                dict for {other centre} $centres {
+                    set gap [sink_distance $centre $iterm]
+                    if {$gap < $best_distance && [dict get $counts $other] < $fanout} {
+                        set best $other
+                        set best_distance $gap
+                    }
+                }
+                if {$best ne $inst && $own - $best_distance > $limit} {
+                    $iterm disconnect
+                    $iterm connect [[$best findITerm X] getNet]
+                    dict incr counts $inst -1
+                    dict incr counts $best
+                    incr regrouped
+                }
+            }
+        }
+
+        # Place
+        dict for {inst sinks} [local_leaves $clock] {
+            set master [$inst getMaster]
+            lassign [sink_centre $sinks] x y
+            set x [expr {int($x - [$master getWidth] / 2)}]
+            set y [expr {int($y - [$master getHeight] / 2)}]
+            lassign [$inst getLocation] x0 y0
+            if {abs($x - $x0) + abs($y - $y0) > $limit} {
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                incr moved
+            }
+        }
+    }
+    puts "local clock leaves: $regrouped registers regrouped, $moved leaf buffers moved to their registers"
+}
+
 proc balance_trunk {} {
+    pull_local_leaves
     settle
     set handle [open [report_file trunk_balance.txt] w]
 

@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from common import ROOT, settings  # noqa: E402
 
 HERE = os.path.relpath(os.path.dirname(os.path.abspath(__file__)), ROOT)
-CASE_DIRS = ("utilization", "channels", "tile_tracks", "topmetal2")
+CASE_DIRS = ("utilization", "channels", "tile_tracks", "topmetal2", "macro_cells")
 TIME_LIMIT = 600
 
 
@@ -32,6 +32,10 @@ def run(command, log):
     with open(log, "w") as handle:
         handle.write(" ".join(shlex.quote(word) for word in command) + "\n" + output)
     return status, output
+
+
+def case_input(case, work, path):
+    return os.path.join(work, "gds", path) if "GENERATOR" in case.values else path
 
 
 def main():
@@ -86,7 +90,7 @@ def main():
         # Check
         level = case.text("LEVEL") if "LEVEL" in case.values else "vrx_slice"
         cfg = case.words("SETTINGS") if "SETTINGS" in case.values else [f"flow/{level}/floorplan.cfg"]
-        if check != "topmetal2" and database is None:
+        if check not in ("topmetal2", "macro_cells") and database is None:
             raise ValueError(f"{label}: the {check} check needs a DEF")
         if check == "utilization":
             command = odb_python + [f"{HERE}/utilization.py", "--level", level, "--db", database, "--settings", *cfg]
@@ -95,10 +99,12 @@ def main():
         elif check == "tile_tracks":
             command = odb_python + [f"{HERE}/tile_tracks.py", "--db", database]
         elif check == "topmetal2":
-            gds = case.text("GDS")
-            if "GENERATOR" in case.values:
-                gds = os.path.join(work, "gds", gds)
+            gds = case_input(case, work, case.text("GDS"))
             command = klayout_python + [f"{HERE}/topmetal2.py", "--level", level, "--gds", gds]
+        elif check == "macro_cells":
+            gds = case_input(case, work, case.text("GDS"))
+            kits = [case_input(case, work, path) for path in case.words("KIT_GDS")]
+            command = klayout_python + [f"{HERE}/macro_cells.py", "--gds", gds, "--kit-gds", *kits]
         else:
             raise ValueError(f"{label}: no check named {check}")
         status, output = run(command, log)
