@@ -654,8 +654,11 @@ padded with delay cells: the six tile pins to the latest of them, the top's
 registers to a tile's mean internal insertion later, and the RAM clock pins
 0.3 ns earlier than the top's registers. The tile's insertion is read from
 its routed views. Skew across the block must stay within 0.8 ns, and
-insertion delay within 4.6 ns. ``ahb_clk`` has a local tree in the west
-strip. No clock net drives more than 8 loads.
+insertion delay within 4.6 ns. ``ahb_clk`` has a local tree from its port.
+Its registers spread over about 1.4 mm, so each leaf buffer is placed at the
+centre of its registers, and a register further than 60 um from its leaf's
+cluster is moved to the nearest leaf with room. No clock net drives more
+than 8 loads.
 
 The tile uses Metal1 rails, Metal4 vertical straps and Metal5 horizontal
 straps, and its supply pins are the Metal5 straps. The top adds Metal5 straps
@@ -668,6 +671,14 @@ that every array well is tied; a Metal5 macro grid crosses the Metal4
 supply stripes of the MX row.
 TopMetal2 is left to the chip. The 3% static IR-drop limit is shared as 1.5%
 in the tile and 1.5% in the top.
+
+Rows begin 3.06 um from every macro. The n-well of each turned coefficient
+RAM reaches 0.225 um past its east edge, and NW.b1 needs 1.8 um of p-well
+between it and a cell's n-well when the checker cannot see that both are
+tied to ``VDD``. The stream of the top reads copies of the kit's RAM files in
+which every subcell carries its RAM's name. The files share subcell names,
+and a merge by name would lay every RAM's version of such a cell over the
+others.
 
 Scan is full, with mux-D scan flops. Eight core-clock chains run from
 ``scan_in[7:0]`` through the top's west segments, through every tile from its
