@@ -117,8 +117,8 @@ KLAYOUT_TECH = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 STDCELL_GDS  = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 TECH_LEFS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 TILE_GDS     :=
-# The kit's RAM files give different subcells the same names, and the stream
-# merges by name: it reads copies whose subcells carry their RAM's name.
+# The kit's RAM files share subcell names, and the stream merges by name: it
+# reads copies whose subcells carry their RAM's name.
 SLICE_RAM_GDS = $(SLICE_RAMS:%=$(slice_DIR)/macros/%.gds)
 SLICE_GDS     = $(SLICE_RAM_GDS) $(tile_DIR)/6_final.gds
 # The RAMs' views name leaf cells that are not placed in the block and have

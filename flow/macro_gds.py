@@ -4,9 +4,9 @@
 # =============================================================================
 #
 # The stream stage merges the macros' GDS files by cell name. The kit's RAM
-# files use the same names for subcells whose contents differ from one RAM
-# size to the next (the control, column decoder and column driver cells among
-# them), so a merge keeps one RAM's version of each for every RAM. Each copy
+# files use the same names for subcells that each RAM builds in its own way
+# (the control, column decoder and column driver cells among them), and the
+# merge lays every RAM's version of such a cell over the others. Each copy
 # written here keeps its top cell, named as the macro in the LEF, and prefixes
 # every other cell with that name, so that no two macros share a subcell.
 #
