@@ -31,4 +31,5 @@ write_sdc -no_timestamp $::build/6_final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $::build/6_final.spef
+read_spef $::build/6_final.spef
 report_stage final
