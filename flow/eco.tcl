@@ -1,0 +1,255 @@
+# =============================================================================
+# eco.tcl                      Timing, antenna and router fixes after routing
+# =============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+set start [clock seconds]
+proc mark {step} {
+    puts "eco: $step at [expr {[clock seconds] - $::start}] s"
+}
+
+load_stage $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+set_dont_use [setting DONT_USE]
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
+    -clock [setting CLOCK_MIN_LAYER]-[setting MAX_ROUTING_LAYER]
+foreach {layer adjustment} [setting LAYER_ADJUSTMENTS] {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+if {![grt::have_routes]} {
+    error "the database holds no global route"
+}
+remove_fillers
+
+# -----------------------------------------------------------------------------
+# Bookkeeping
+# -----------------------------------------------------------------------------
+# A net is routed again when any of its pins changes cell, master or place.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set entry {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entry [list [$inst getName] [[$iterm getMTerm] getName] \
+                               [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $entry]
+    }
+    return $pins
+}
+
+proc changed_nets {before} {
+    set names {}
+    dict for {name entry} [net_pins] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+proc destroy_wires {names} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    puts "eco: wires of $count nets destroyed"
+}
+
+# Cells that the repair left alone are locked, so that the legaliser moves only
+# new and resized cells and the rest of the wiring stays valid. A resized
+# register among the FIRM ones at the west clock taps is freed for the
+# legalisation, since it would otherwise overlap its neighbours.
+proc legalise_changes {masters} {
+    set locked {}
+    set freed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set status [$inst getPlacementStatus]
+        set name [$inst getName]
+        set same [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]}]
+        if {$status eq "PLACED" && $same} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        } elseif {$status eq "FIRM" && !$same} {
+            $inst setPlacementStatus PLACED
+            lappend freed $inst
+        }
+    }
+    detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $freed {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+proc report_misses {label} {
+    foreach {side name} {max setup min hold} {
+        set ends [llength [find_timing_paths -path_delay $side -slack_max 0.0 \
+                               -group_path_count 100000 -endpoint_path_count 1]]
+        puts "eco: $label, $name: worst [sta::format_time [sta::worst_slack_cmd $side] 4] ns, $ends endpoints short"
+    }
+}
+
+proc router_violations {path} {
+    set handle [open $path]
+    set count [regexp -all {violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+# -----------------------------------------------------------------------------
+# Extracted parasitics
+# -----------------------------------------------------------------------------
+foreach {corner path} [setting SPEF_FILES] {
+    read_spef -corner $corner $path
+}
+report_misses "sign-off parasitics"
+check_antennas -report_file [report_file eco_antennas_before.txt]
+
+set first_pins [net_pins]
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+mark "start"
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+global_route -start_incremental
+
+repair_design -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
+
+# Setup is repaired with the test inputs held, as in the functional mode. Freed,
+# they open a reset path that no repair can mend (RSZ-0062). Cells are only
+# resized or swapped, so no net is split.
+repair_timing -setup -setup_margin [setting SETUP_MARGIN] -repair_tns 100 \
+    -sequence [setting SETUP_SEQUENCE] -max_utilization [setting MAX_UTILIZATION]
+
+foreach name [setting HELD_PORTS] {
+    unset_case_analysis [get_ports $name]
+}
+repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_utilization [setting MAX_UTILIZATION]
+legalise_changes $masters
+mark "repair"
+
+# -----------------------------------------------------------------------------
+# Hold leftovers
+# -----------------------------------------------------------------------------
+# One delay cell at the load pin of each endpoint that the repair left short
+# (RSZ-0064), where setup has the reserve to spare.
+set ends {}
+foreach path [find_timing_paths -path_delay min -slack_max [setting HOLD_MARGIN] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_property $path endpoint]
+}
+set added 0
+foreach pin $ends {
+    if {[get_property $pin is_port]} continue
+    if {[get_property $pin slack_max] < [setting HOLD_LEFTOVER_RESERVE]} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+    }
+    incr added
+    insert_buffer -buffer_cell [setting HOLD_LEFTOVER_CELL] -load_pins $pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+}
+puts "eco: [llength $ends] hold endpoints short after repair, $added delay cells"
+if {$added} {
+    legalise_changes $masters
+}
+
+foreach name [setting HELD_PORTS] {
+    set_case_analysis 0 [get_ports $name]
+}
+report_misses "after repair"
+
+set finish [list -end_incremental]
+if {[setting ALLOW_CONGESTION]} {
+    lappend finish -allow_congestion
+}
+global_route {*}$finish
+mark "incremental global route"
+
+# -----------------------------------------------------------------------------
+# Antennas and detailed route
+# -----------------------------------------------------------------------------
+# Only diodes are added. A jumper is drawn in the global route, which the router
+# need not follow once a net is redrawn.
+set antenna_options [list -diode_only -iterations 1 -ratio_margin [setting ANTENNA_MARGIN]]
+if {[setting ALLOW_CONGESTION]} {
+    lappend antenna_options -allow_congestion
+}
+set route_options [list -droute_end_iter [setting DROUTE_END_ITER] \
+                        -or_seed 7 -verbose 1 -output_drc [report_file eco_drc.rpt]]
+
+# The nets in the router's last violations are redrawn too. The report names
+# the supply nets as well, whose special wiring stays.
+set handle [open [report_file [setting DRC_REPORT]]]
+set leftovers [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+close $handle
+set leftovers [lmap name $leftovers {string range $name 4 end}]
+puts "eco: router leftovers on [llength $leftovers] nets: $leftovers"
+
+set before $first_pins
+for {set round 1} {$round <= [setting ECO_ANTENNA_ROUNDS]} {incr round} {
+    repair_antennas {*}$antenna_options
+    destroy_wires [concat [changed_nets $before] $leftovers]
+    mark "round $round, before detailed route"
+    detailed_route {*}$route_options
+    mark "round $round, detailed route"
+    puts "eco: round $round, [router_violations [report_file eco_drc.rpt]] router violations"
+    set leftovers {}
+    set before [net_pins]
+    if {[check_antennas -report_file [report_file eco_antennas.txt]] == 0} break
+}
+
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+filler_placement [setting FILL_CELLS]
+global_connect
+check_placement
+save_stage $::env(OUTPUT)
+mark "saved"
+
+# -----------------------------------------------------------------------------
+# Extracted timing
+# -----------------------------------------------------------------------------
+# The technology LEF gives Via1 to TopVia2 no resistance. They get the values
+# that sign-off's extraction uses, after the database is saved, so that it
+# keeps none.
+foreach {layer ohms} [setting CUT_RESISTANCES] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+set spef [file rootname $::env(OUTPUT)].spef
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+report_misses "extracted"
+report_stage eco
+mark "done"
