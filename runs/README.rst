@@ -50,6 +50,13 @@ record of each run that decided something follows the table.
    R24  4ed899c       vrx_slice   clock tree    0.00       0.00     +0.05     n/a          n/a        n/a          Column trees; 1,502 hold cells
    R24  2beda4b       vrx_slice   global route  0.00       0.00     -0.03     congested    n/a        n/a          Repairs on placement RC; 1,220 hold cells
    R24  2beda4b       vrx_slice   sign-off      -1.210     -38.2    -0.026    n/a          open       449,441 um2  6 router misses; 2 DRC decks open
+   R25  b7b2387       vrx_tile    sign-off      +0.069     0.00     +0.012    0            0          296,611 um2  make signoff, fresh clone; PASS
+   R25  4c57862       vrx_slice   clock tree    0.00       0.00     +0.03     n/a          n/a        n/a          AHB leaves at registers; 1,641 hold cells
+   R25  4c57862       vrx_slice   global route  -0.25      -2.23    -0.10     congested    n/a        n/a          Repairs on placement RC; 1,265 hold cells
+   R25  4c57862       vrx_slice   sign-off      -1.457     -7.49    -0.045    n/a          420        456,860 um2  Full report; 5 router misses, 1 short
+   R26  b7b2387       vrx_slice   sign-off DRC  n/a        n/a      n/a       n/a          420        n/a          Trial: R24 layout with RAM copies
+   R27  4c57862       vrx_slice   clock tree    n/a        n/a      n/a       n/a          n/a        n/a          Trial: AHB leaves on R24 placement
+   R28  2d9080b       vrx_slice   ECO           +0.124     n/a      +0.074    n/a          n/a        n/a          Trial on R24 route; 441 router misses
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
@@ -66,3 +73,4 @@ Records
 - r09_tile_setup_trial.rst: tile setup trial with useful skew (R16)
 - r10_first_routed_top.rst: first routed top and its sign-off (R17, R18)
 - r11_closing_trials.rst: hold leftovers, antennas, tile timing, top repairs and clock columns (R19 to R23), and the second full pass (R24)
+- r12_third_pass.rst: the third full pass (R25), the RAM copies in the stream (R26), the AHB clock's leaves (R27) and an ECO stage on the routed top (R28)

@@ -13,7 +13,7 @@ tones takes 1,536 of the 1,840 cycles of a 48 kHz symbol.
 
 ![Top level after detailed routing](doc/img/vrx_slice.png)
 
-The picture (`make pictures`, run R24) shows the routed top level: four
+The picture (`make pictures`, run R25) shows the routed top level: four
 2048x64 coefficient RAMs turned R90 at the west end with 129.3 um channels,
 the error and bit-loading RAMs along the south edge under a 160 um channel,
 and the six tiles with their 10 um channels, under the supply grid.
@@ -22,21 +22,20 @@ and the six tiles with their 10 um channels, under the supply grid.
 
 The design is **not signed off**. The tile signs off (SIGNOFF PASS); the top
 does not yet. Figures name their run; runs/README.rst lists every run and
-runs/r11_closing_trials.rst holds the latest records.
+runs/r12_third_pass.rst holds the latest records.
 
-R24 is the second full pass: `make -k -j2 NUM_CORES=8 signoff` in a fresh
-clone that began empty at commit 4902cb2 and was brought forward to commit
-2beda4b, each stage kept or redone by the content of its inputs. The tile
-was built once at 4902cb2 (none of its inputs changed after), and the top
-from its clock tree on at 4ed899c and from global route on at 2beda4b.
-Commits after 2beda4b change only documents, pending rows, the picture and
-one comment in flow/vrx_slice/floorplan.cfg.
-The tile passed its sign-off in R24 with the figures of R20. The top's
-sign-off in R24 ran every check, but two of its DRC decks had not ended
-after 73 minutes when these figures were written down, so it has no verdict
-or report.json; the own checks ran in a second invocation in the same clone,
-and the IR sum, which needs that report.json, did not run. The figures below
-come from R24 unless they name another run.
+R25 is the third full pass: `make -k -j2 NUM_CORES=8 signoff` in a fresh
+clone that began empty at commit b7b2387 and took in commit 4c57862 before
+the top's clock-tree stage began. That commit changes only the top's
+clock-tree inputs (flow/vrx_slice/trunk.tcl and cts.cfg) and adds the RAM
+check to the own checks, so every stage ran on the inputs that commit
+4c57862 holds. The run took 3 h 14 min and produced a full sign-off report
+at both levels and the output of every own check. The figures below come
+from R25 unless they name another run. Later commits change no input of
+R25's stages but these, which have not yet been run to sign-off: the top's
+rows begin 3.06 um from every macro (a8f4f5f), and the final stage reads its
+extraction back for its own timing report (85444bf). flow/eco.tcl, tried on
+the R24 database (R28), is not yet part of make.
 
 Closed:
 
@@ -48,53 +47,65 @@ Closed:
   and none of them has changed since. Later RTL changes need a reason from a
   report, a review or a failing test.
 - The tile signs off: SIGNOFF PASS with all 28 checks (R20 at commit 74c0fc5,
-  and again in R24), setup +0.069 ns at the slow corner, hold +0.012 ns at the
-  fast corner, DRC, LVS, antennas, IR drop, equivalence and the RTL
-  comparison included. Useful skew on two gated clock nets and the
-  hold-leftover round at global route closed its last setup and hold misses.
-- At the top, the crossings of the AHB-to-core handshake, the unread
-  `ahb_htrans[0]` and the tiles' scan inputs are listed in
-  signoff/vrx_slice.toml with their reasons; crossings, structure, equiv and
-  rtl pass at the top in R24.
-- Scan stitching with lockup latches, the clock trunk of the top with one tree
-  per RAM column, antenna repair on the top's global route, and the project's
-  own checks, each seen to fail on a bad input.
+  again in R24 and R25), setup +0.069 ns at the slow corner, hold +0.012 ns
+  at the fast corner, DRC with the kit's extra rules, LVS, antennas, IR drop,
+  equivalence and the RTL comparison included.
+- At the top, 22 checks pass in R25, among them crossings, structure,
+  equivalence, the RTL comparison, port-register skew, clock slew (73.3 ps
+  against 150 ps, after the AHB clock's leaves were placed at their
+  registers), IR drop, power, grid, gate simulation, mutants and coverage.
+- The stream of the top reads RAM copies whose subcells carry their RAM's
+  name, and the own RAM check finds each RAM equal to the kit's file. Before,
+  shared subcell names had laid every RAM's version of such a cell over the
+  others.
+- Own checks of R25 that pass: channels (10.08 um, no cells), every tile
+  link straight on one Metal3 track, no TopMetal2, the RAMs in the GDS, the
+  IR sum of both levels (0.177% on VDD, 0.267% on VSS, against 3%), the
+  scan shift on every chain of both levels with the isolation runs, and the
+  four-state reset check. No SDC limits clock-path slew, so the flat
+  clock-slew check has nothing to judge.
 
 Open:
 
-- The top's sign-off (R24) fails on setup -1.210 ns on 85 endpoints, hold
-  -0.026 ns on 2 scan endpoints, recovery -0.003 ns on 2 endpoints from
-  `ahb_hresetn`, 110 slew and 64 load misses, clock slew 187.6 ps against
-  150 ps on 27 pins, 102 antenna nets, 6 router violations with 2 Metal5
-  shorts over the turned RAMs (so LVS fails on those shorts), and DRC. The
-  setup, slew and load misses follow chains of `sg13g2_buf_1` that the
-  placer's repair leaves on high-fanout nets, which the tile already bars at
-  global placement and the top does not yet. Each miss is in signoff/pending
-  with its figure and cause. Port-register skew, output hold, crossings,
-  structure, equivalence, the RTL comparison, IR drop, power, grid, gate
-  simulation, mutants and coverage pass.
-- DRC at the top: the wells deck finds 1,448 NW.b1 markers inside the four
-  2048x64 RAMs, in R17 and R24 alike. The kit's RAM passes that deck on its
-  own (0 markers). In the top's GDS, six of that RAM's subcells
-  (`RM_IHPSG13_1P_CTRL`, `RM_IHPSG13_1P_COLDEC2` and others) are the 256x32
-  RAM's cells of the same name: the stream merges the RAMs' GDS files, which
-  share cell names with different contents, and one version of each name
-  survives. The GDS stage must give each RAM's cells names of their own.
-- Flat timing of both levels (R24): setup -1.453 ns, hold -0.062 ns; core
-  clock skew 0.810 ns at the slow corner against 0.8 ns (0.386 ns at the fast
-  corner); insertion at most 4.013 ns passes.
+- The top's sign-off verdict in R25 was FAIL. Two checks failed outright and
+  are settled in the repository since: `clocks` on a pending row that
+  nothing fails under any more (it passes, 16 of 16, with the row removed)
+  and `record`, since runs/signoff.csv had no row for the top (its figures
+  from R25 are now recorded). The open checks, each in signoff/pending with
+  its figure and cause:
+  - setup -1.457 ns on 25 endpoints and hold -0.045 ns on 3 scan endpoints;
+  - 60 slew and 36 load pins at the slow corner;
+  - 90 antenna nets;
+  - 5 router violations, one of them a Metal5 short of VSS that LVS fails on;
+  - DRC, with 416 NW.b1 markers east of the turned RAMs and 4 markers from
+    the router's misses.
+  The timing, slew and load misses sit on long nets whose drivers the
+  repairs at global route sized on placement parasitics. The ECO stage
+  trial (R28) mends them on the routed database, but its reroute has not
+  yet converged.
+- The top runs the kit's main DRC deck only. Its extra rules are left out
+  (`decks.extra_rules = false`), as sign-off leaves them out of every
+  release of over 10,000 cells, because two of their parts ran flat on one
+  core for more than 73 minutes on this die in R17 and R24. The tile runs
+  them.
+- Flat timing of both levels (R25): setup -1.702 ns, hold -0.082 ns; core
+  clock skew 0.919 ns at the slow corner against 0.8 ns (0.452 ns at the
+  fast corner); insertion at most 4.059 ns passes.
 - The tile's utilization at sign-off is 65.2% against the 58% target; it is
   58% at placement, and the tree, the hold cells and the repairs add the
   rest.
-- The top's utilization is 27.7% at sign-off (R24) against 52%. The outline
-  that routes has 129.3 um RAM channels and a 160 um south channel, and the
-  52% outline overflowed the global route by 38,033
-  (runs/r08_top_floorplan.rst).
+- The top's utilization is 28.1% at sign-off against 52%. The outline that
+  routes has 129.3 um RAM channels and a 160 um south channel, and the 52%
+  outline overflowed the global route by 38,033 (runs/r08_top_floorplan.rst).
 - The hold-leftover round is off at the top: each cell there reroutes its nets
   through all 30 congestion rounds, about 2 minutes a cell (R23).
 - The functional-mode isolation run of the scan simulation toggles only about
   40% of the top's flops and writes no RAM, so it is weak evidence at the top
   level.
+- Sign-off checks antennas at the tile's inputs from the top only where the
+  tile's LEF gives an ANTENNAGATEAREA, which OpenROAD's abstract does not;
+  the flow puts a diode beside each tile input, and no stricter deck has been
+  run on the top's GDS.
 
 ## Targets and measured results
 
@@ -103,24 +114,25 @@ stage that measures it.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at slow corner, tile | 11.322 ns, slack >= 0 | +0.069 ns | R20, R24 sign-off |
-| Core clock, setup at slow corner, top | 11.322 ns, slack >= 0 | -1.210 ns (85 endpoints) | R24 sign-off |
-| Hold at fast corner, tile | slack >= 0 | +0.012 ns | R20, R24 sign-off |
-| Hold at fast corner, top | slack >= 0 | -0.026 ns (2 scan endpoints); output hold passes | R24 sign-off |
-| Scan shift | 25 MHz | tile: setup +1.03 ns, hold +0.030 ns; top: hold -0.026 ns (2 endpoints); every chain of both levels shifts in simulation | R11, R24 sign-off and scan simulation |
-| Outline | about 5:1 | 6,029.76 x 1,131.90 um, 5.3:1 | R24 |
-| Utilization, tile | 58% | 58% placed, 65.2% at sign-off | R6, R24 |
-| Utilization, top | 52% | 27.7% at sign-off | R24 |
-| Channels between tiles | at most 20 um | 10.08 um, no cells | R24 layout checks |
-| Tile links on one track | every link | every link straight on one Metal3 track | R24 layout checks |
-| TopMetal2 | none in the block | none at either level | R24 layout checks |
-| Core clock skew, insertion | 0.8 ns, 4.6 ns on the flat design | skew 0.810 ns at slow, 0.386 ns at fast; insertion at most 4.013 ns; flat setup -1.453 ns, hold -0.062 ns | R24 flat timing |
-| Static IR drop | 3% for both levels | tile 0.05%, top 0.15% (VDD, 1.79 mV) and 0.18% (VSS, 2.15 mV), each from its own sign-off check; the own sum (scripts/ir_total.py) did not run, since the top's report.json was not written | R20, R24 |
+| Core clock, setup at slow corner, tile | 11.322 ns, slack >= 0 | +0.069 ns | R20, R24, R25 sign-off |
+| Core clock, setup at slow corner, top | 11.322 ns, slack >= 0 | -1.457 ns (25 endpoints) | R25 sign-off |
+| Hold at fast corner, tile | slack >= 0 | +0.012 ns | R20, R24, R25 sign-off |
+| Hold at fast corner, top | slack >= 0 | -0.045 ns (3 scan endpoints); output hold and recovery pass | R25 sign-off |
+| Scan shift | 25 MHz | tile: setup +1.031 ns, hold +0.012 ns; top: setup +13.377 ns, hold -0.045 ns (3 endpoints); every chain of both levels shifts in simulation | R25 sign-off and scan simulation |
+| Outline | about 5:1 | 6,029.76 x 1,131.90 um, 5.3:1 | R25 |
+| Utilization, tile | 58% | 58% placed, 65.2% at sign-off | R6, R25 |
+| Utilization, top | 52% | 28.1% at sign-off | R25 |
+| Channels between tiles | at most 20 um | 10.08 um, no cells | R25 layout checks |
+| Tile links on one track | every link | every link straight on one Metal3 track | R25 layout checks |
+| TopMetal2 | none in the block | none at either level | R25 layout checks |
+| Core clock skew, insertion | 0.8 ns, 4.6 ns on the flat design | skew 0.919 ns at slow, 0.452 ns at fast; insertion at most 4.059 ns; flat setup -1.702 ns, hold -0.082 ns | R25 flat timing |
+| Clock slew | 150 ps at the typical corner | top 73.3 ps | R25 sign-off |
+| Static IR drop | 3% for both levels | 0.177% (VDD) and 0.267% (VSS) summed over both levels (scripts/ir_total.py); tile 0.05%, top 0.22% in their own sign-off | R25 |
 | Decision hop | at most 7 cycles | 5 | tile bench |
 | Samples in to all decisions out | at most 48 cycles | 47 | top bench |
 | Band | 1,536 cycles | 1,536 | top bench |
 | Cells (estimate) | 16,000 a tile, 15,000 in the top, 111,000 in all | 15,059 a tile, 13,926 in the top, 104,280 in all (synthesis) | R5, R11 |
-| DRC and LVS | no violation | tile: 0 violations, LVS clean; top: 1,448 NW.b1 (wells deck, from the GDS merge of the RAMs), 3 M5.b and 1 TM1.b (back-end deck), two decks unfinished; LVS fails on 2 Metal5 shorts | R24 sign-off |
+| DRC and LVS | no violation | tile: 0 violations, LVS clean; top: 416 NW.b1 (wells deck), 3 M5.b and 1 TM1.b (back-end deck), main deck only; LVS fails on 1 Metal5 short | R25 sign-off |
 
 ## Layout of the repository
 
@@ -150,9 +162,10 @@ pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 `make signoff` builds both levels from the RTL to GDS, runs `signoff` on each
 and then the project's own checks, whatever the sign-off verdicts; it fails if
-either part failed. It takes several hours: in R24 the tile took about 25
-minutes to GDS at 8 threads, the top's detailed route 94 minutes, and the
-top's sign-off over an hour, most of it in DRC. Each stage is kept or
+either part failed. It takes about three and a quarter hours at 8 threads
+(R25): the tile reaches GDS in 18 minutes, the top's detailed route takes
+108 minutes, the top's sign-off 22 minutes, most of it in LVS and DRC, and
+the own checks another 13. Each stage is kept or
 redone by the content of its inputs. `make tile-gds` and `make slice-gds`
 stop at the GDS of one level.
 
