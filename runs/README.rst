@@ -57,6 +57,7 @@ record of each run that decided something follows the table.
    R26  b7b2387       vrx_slice   sign-off DRC  n/a        n/a      n/a       n/a          420        n/a          Trial: R24 layout with RAM copies
    R27  4c57862       vrx_slice   clock tree    n/a        n/a      n/a       n/a          n/a        n/a          Trial: AHB leaves on R24 placement
    R28  2d9080b       vrx_slice   ECO           +0.124     n/a      +0.074    n/a          n/a        n/a          Trial on R24 route; 441 router misses
+   R29  ac32790       vrx_slice   global route  -0.26      -8.61    -0.00     congested    n/a        n/a          Trial: rows 3.06 um from macros
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
@@ -73,4 +74,4 @@ Records
 - r09_tile_setup_trial.rst: tile setup trial with useful skew (R16)
 - r10_first_routed_top.rst: first routed top and its sign-off (R17, R18)
 - r11_closing_trials.rst: hold leftovers, antennas, tile timing, top repairs and clock columns (R19 to R23), and the second full pass (R24)
-- r12_third_pass.rst: the third full pass (R25), the RAM copies in the stream (R26), the AHB clock's leaves (R27) and an ECO stage on the routed top (R28)
+- r12_third_pass.rst: the third full pass (R25), the RAM copies in the stream (R26), the AHB clock's leaves (R27) and an ECO stage on the routed top (R28) and the wider row margin at the macros (R29)

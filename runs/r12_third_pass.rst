@@ -244,3 +244,28 @@ minutes). The timing after the stage comes from a layout with those shorts
 and was not signed off. The long antenna nets that the stage reroutes
 cross the crowded Metal5 over the RAMs, so the next try keeps their wires
 and adds only the diodes, and gives the router all its passes.
+
+R29: rows 3.06 um from the macros
+=================================
+
+The top was built again from the floorplan to global route at commit
+ac32790 (7 threads), with MACRO_HALO and ROW_HALO of 2.88 um and R25's tile.
+The first row now begins 3.06 um east of each coefficient RAM, where R25's
+began 2.1 um from it. After placement, 79 to 116 cells lie within 5 um of
+each RAM's east edge, none nearer than 3.06 um. The timing after global route stayed close to R25's.
+
+.. table:: The top after global route in R25 and R29
+   :widths: auto
+
+   ================================  ==============  ==============
+   Figure                            R25             R29
+   ================================  ==============  ==============
+   Setup WNS, slow (estimate)        -0.25 ns        -0.26 ns
+   Setup TNS, slow (estimate)        -2.23 ns        -8.61 ns
+   Hold WNS, fast (estimate)         -0.10 ns        -0.00 ns
+   Hold cells after the tree         1,641           1,636
+   Hold cells at global route        1,265           1,216
+   ================================  ==============  ==============
+
+The run stopped at global route, so whether the NW.b1 markers are gone is
+not yet measured. That needs the next full pass.
