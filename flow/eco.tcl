@@ -52,10 +52,15 @@ proc changed_nets {before} {
     return $names
 }
 
+# The incremental global route has already dropped the wires of every net it
+# rerouted, diode nets included. The antenna check draws wires from the guides
+# on nets that have none and leaves them, so they are removed here.
 proc destroy_wires {names} {
     set block [ord::get_db_block]
     set count 0
-    foreach name [lsort -unique $names] {
+    set names [lsort -unique $names]
+    puts "eco: [llength $names] nets to route again"
+    foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net isSpecial]} continue
         set wire [$net getWire]
@@ -200,17 +205,26 @@ if {[setting ALLOW_CONGESTION]} {
 set route_options [list -droute_end_iter [setting DROUTE_END_ITER] \
                         -or_seed 7 -verbose 1 -output_drc [report_file eco_drc.rpt]]
 
-# The nets in the router's last violations are redrawn too. The report names
-# the supply nets as well, whose special wiring stays.
+# The nets in the router's last violations can be redrawn too. The report
+# names the supply nets as well, whose special wiring stays.
 set handle [open [report_file [setting DRC_REPORT]]]
 set leftovers [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
 close $handle
 set leftovers [lmap name $leftovers {string range $name 4 end}]
 puts "eco: router leftovers on [llength $leftovers] nets: $leftovers"
+if {![setting REROUTE_LEFTOVERS]} {
+    set leftovers {}
+}
 
+set rounds [setting ECO_ANTENNA_ROUNDS]
+if {![setting ECO_ANTENNA_REPAIR]} {
+    set rounds 1
+}
 set before $first_pins
-for {set round 1} {$round <= [setting ECO_ANTENNA_ROUNDS]} {incr round} {
-    repair_antennas {*}$antenna_options
+for {set round 1} {$round <= $rounds} {incr round} {
+    if {[setting ECO_ANTENNA_REPAIR]} {
+        repair_antennas {*}$antenna_options
+    }
     destroy_wires [concat [changed_nets $before] $leftovers]
     mark "round $round, before detailed route"
     detailed_route {*}$route_options

@@ -269,3 +269,53 @@ each RAM's east edge, none nearer than 3.06 um. The timing after global route st
 
 The run stopped at global route, so whether the NW.b1 markers are gone is
 not yet measured. That needs the next full pass.
+
+R30: the ECO stage on R25's routed top
+======================================
+
+flow/eco.tcl ran on R25's 5_3_droute.odb with sign-off's extraction of R25,
+6 threads and all 64 router passes, in two variants. Variant A repairs
+timing, slew and load only and leaves the router's leftover nets as they
+are (``ECO_ANTENNA_REPAIR = 0``, ``REROUTE_LEFTOVERS = 0``, now the defaults
+in flow/vrx_slice/eco.cfg). It resized 43 cells and added 45 buffers and 4
+hold buffers, and the incremental global route dropped the wires of the 212
+nets it redrew. The router converged:
+
+.. code-block:: text
+
+   3433, 724, 670, 163, 148, 133, 123, 110, 105, 103, 88, 61, 53, 53, 28, 27,
+   ... 11, 24, 24, 14, 14, 14, 14, 6, 6, then 5, 4 and 3 from pass 41 on
+
+.. table:: R25's routed top before and after variant A
+   :widths: auto
+
+   ================================  ========================  ========================
+   Figure                            Before (sign-off)         After (own extraction)
+   ================================  ========================  ========================
+   Setup, slow                       -1.457 ns, 25 endpoints   +0.246 ns
+   Hold, fast                        -0.045 ns, 3 endpoints    +0.034 ns
+   Slew and load pins                60 and 36                 10 and 2
+   Antenna nets (check_antennas)     90                        100
+   Router violations                 5                         3 (1 Metal5 short)
+   Run time                          n/a                       55 min, 5.2 GB
+   ================================  ========================  ========================
+
+The worst slew pins of R25 remain (``_16530_/A1`` at 3.84 ns, ``_19627_/Y``
+at 0.49 pF). The repair judges the nets that it changes on wire-load models
+(EST-0027), which may be why. The three router violations left are a Metal5
+short of VSS to ``net8980`` at (1576.8, 574.6) um and two Metal5 spacing
+misses at (1355.5, 448.2) um, all new; the four of the input are gone. The
+run printed ``Error: eco.tcl, 290 wrong # args: should be
+"legalise_changes masters"`` after its last step, with the database and
+SPEF already written; the script has been edited since and was not run
+again. A second session that measured the result per corner crashed on
+start-up, so the figures come from the stage's own report over both
+corners, with one extraction read for both. Nothing here is signed off.
+
+Variant B adds antenna diodes (138 on 81 nets). ``repair_antennas`` runs its
+own incremental global route, which drops the wires of every net that it
+touches, so those nets are routed again from the start as well. Its router
+stood at 289 violations after 11 passes, where A had 88, and it was stopped
+after 27 minutes. The antennas therefore need another way at the top: diodes
+placed before detailed routing on the nets that come out long, or a
+detailed route that keeps the wires of nets that only gain a diode.

@@ -35,7 +35,7 @@ from R25 unless they name another run. Later commits change no input of
 R25's stages but these, which have not yet been run to sign-off: the top's
 rows begin 3.06 um from every macro (a8f4f5f), and the final stage reads its
 extraction back for its own timing report (85444bf). flow/eco.tcl, tried on
-the R24 database (R28), is not yet part of make.
+the R24 and R25 databases (R28, R30), is not yet part of make.
 
 Closed:
 
@@ -81,8 +81,10 @@ Open:
     the router's misses.
   The timing, slew and load misses sit on long nets whose drivers the
   repairs at global route sized on placement parasitics. The ECO stage
-  trial (R28) mends them on the routed database, but its reroute has not
-  yet converged.
+  (flow/eco.tcl), tried on R25's routed top (R30), took setup to +0.246 ns,
+  hold to +0.034 ns and the slew and load pins to 10 and 2, and its router
+  converged to 3 violations, but it adds no antenna diodes and is not yet
+  part of make.
 - The top runs the kit's main DRC deck only. Its extra rules are left out
   (`decks.extra_rules = false`), as sign-off leaves them out of every
   release of over 10,000 cells, because two of their parts ran flat on one
