@@ -131,14 +131,16 @@ SLICE_CTS_INPUTS  = flow/vrx_slice/trunk.tcl $(TILE_VIEWS)/vrx_tile_clock_slow.t
 define level_backend
 $(1)_ECO    := $$(wildcard $$($(1)_CFG)/eco.cfg)
 $(1)_ECO2   := $$(wildcard $$($(1)_CFG)/eco2.cfg)
-$(1)_ROUTED := $$(if $$($(1)_ECO),$$(if $$($(1)_ECO2),5_5_eco2,5_4_eco),5_3_droute)
+$(1)_ECO3   := $$(wildcard $$($(1)_CFG)/eco3.cfg)
+$(1)_ROUTED := $$(if $$($(1)_ECO),$$(if $$($(1)_ECO2),$$(if $$($(1)_ECO3),5_6_eco3,5_5_eco2),5_4_eco),5_3_droute)
 
-.PHONY: $(1)-cts $(1)-groute $(1)-droute $(1)-eco $(1)-eco2 $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-groute $(1)-droute $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-final $(1)-gds
 $(1)-cts:    $$($(1)_DIR)/5_1_cts.odb
 $(1)-groute: $$($(1)_DIR)/5_2_groute.odb
 $(1)-droute: $$($(1)_DIR)/5_3_droute.odb
 $(1)-eco:    $$($(1)_DIR)/5_4_eco.odb
 $(1)-eco2:   $$($(1)_DIR)/5_5_eco2.odb
+$(1)-eco3:   $$($(1)_DIR)/5_6_eco3.odb
 $(1)-final:  $$($(1)_DIR)/6_final.odb
 $(1)-gds:    $$($(1)_DIR)/6_final.gds
 
@@ -181,6 +183,15 @@ $$($(1)_DIR)/5_5_eco2.odb: $$($(1)_DIR)/5_4_eco.odb FORCE
 	       constraints/$(2).func.sdc $$($(1)_VIEWS) \
 	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2)' \
 	         INPUT=$$< OUTPUT=$$@ $$(RUN) $$($(1)_DIR)/logs/5_5_eco2.log $$(OPENROAD) flow/eco.tcl"
+
+# A third ECO file runs the stage once more on the second pass's database,
+# for what that pass's reroute left.
+$$($(1)_DIR)/5_6_eco3.odb: $$($(1)_DIR)/5_5_eco2.odb FORCE
+	@$$(STAMP) $$@.stamp --out $$@ \
+	  --in $$< $$(FLOW_TCL) flow/eco.tcl flow/extract.tcl $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2) $$($(1)_ECO3) \
+	       constraints/$(2).func.sdc $$($(1)_VIEWS) \
+	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2) $$($(1)_ECO3)' \
+	         INPUT=$$< OUTPUT=$$@ $$(RUN) $$($(1)_DIR)/logs/5_6_eco3.log $$(OPENROAD) flow/eco.tcl"
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/$$($(1)_ROUTED).odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.spef \
