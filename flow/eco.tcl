@@ -144,6 +144,49 @@ global_route -start_incremental
 
 repair_design -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
 
+# -----------------------------------------------------------------------------
+# Long routed nets
+# -----------------------------------------------------------------------------
+# The repair above has no parasitics of its own for the routed nets (EST-0027)
+# and left the long routes over the RAMs as they were: in R43, sign-off read
+# 26 pins over the slew limit (worst 5.44 ns on a 1,700 um net) and 8 over
+# the capacitance limit after two passes. The nets with a pin over a limit on
+# the extraction are split by length, every other net held untouched meanwhile.
+proc limit_miss_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set block [ord::get_db_block]
+    set names {}
+    foreach line [split $text "\n"] {
+        if {![string match "*(VIOLATED)" $line]} continue
+        set pin [lindex $line 0]
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        if {$cut < 0 || $inst eq "NULL"} {
+            error "eco: cannot read the pin of the limit report line: $line"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+        lappend names [$net getName]
+    }
+    return [lsort -unique $names]
+}
+set long_nets [limit_miss_nets]
+puts "eco: [llength $long_nets] nets with a pin over the slew or capacitance limit"
+if {[setting ECO_MAX_WIRE_LENGTH] > 0 && [llength $long_nets]} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [$net getName] in $long_nets} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    repair_design -max_wire_length [setting ECO_MAX_WIRE_LENGTH] \
+        -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
+
 # Setup is repaired with the test inputs held, as in the functional mode. Freed,
 # they open a reset path that no repair can mend (RSZ-0062). Cells are only
 # resized or swapped, so no net is split.
