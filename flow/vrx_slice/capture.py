@@ -1,13 +1,77 @@
 # =============================================================================
-# capture.py                   Capture registers beside the RAMs' data pins
+# capture.py                   RAM supply pads and capture registers
 # =============================================================================
 
 import math
 import os
 import sys
 
+import odb
+
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from plan import Plan  # noqa: E402
+
+# -----------------------------------------------------------------------------
+# Supply pads over the coefficient RAMs
+# -----------------------------------------------------------------------------
+# A pad of one TopVia1 row is 0.62 um tall and takes 0.24 um of spacing, so
+# centred on a Metal5 track it closes that track and its two neighbours, and
+# four anywhere else. The grid generator leaves the pads where the RAM's
+# supply stripes are, so each via stack is moved onto the nearest track.
+def pad_stacks(block, ram, pad_layer):
+    """The supply via stacks over one RAM: each pad with the vias on it."""
+    box = ram.getBBox()
+    pads, vias = [], []
+    for name in ("VDD", "VSS"):
+        for swire in block.findNet(name).getSWires():
+            for shape in swire.getWires():
+                if (shape.xMin() < box.xMin() or shape.xMax() > box.xMax()
+                        or shape.yMin() < box.yMin() or shape.yMax() > box.yMax()):
+                    continue
+                if shape.isVia():
+                    vias.append(shape)
+                elif shape.getTechLayer().getName() == pad_layer:
+                    pads.append(shape)
+    found = []
+    for pad in pads:
+        stack = [via for via in vias
+                 if pad.xMin() <= via.getViaXY()[0] <= pad.xMax() and pad.yMin() <= via.getViaXY()[1] <= pad.yMax()]
+        if len(stack) != 2:
+            raise RuntimeError(f"{ram.getName()}: pad at ({pad.xMin()}, {pad.yMin()}) carries {len(stack)} vias, not 2")
+        found.append(((pad.yMin() + pad.yMax()) // 2, [pad] + stack))
+    return found
+
+
+def snap_pads(block, master_name, pad_layer="Metal5"):
+    layer = block.getDataBase().getTech().findLayer(pad_layer)
+    grid = block.findTrackGrid(layer)
+    pitch = grid.getGridY()[1] - grid.getGridY()[0]
+    origin = grid.getGridY()[0]
+    moved = 0
+    for ram in block.getInsts():
+        if ram.getMaster().getName() != master_name:
+            continue
+        for y, shapes in pad_stacks(block, ram, pad_layer):
+            target = origin + round((y - origin) / pitch) * pitch
+            shift = target - y
+            if shift == 0:
+                continue
+            for shape in shapes:
+                swire = shape.getSWire()
+                kind = shape.getWireShapeType()
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getBlockVia()
+                    vx, vy = shape.getViaXY()
+                    odb.dbSBox_destroy(shape)
+                    odb.dbSBox_create(swire, via, vx, vy + shift, kind)
+                else:
+                    x1, y1, x2, y2 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+                    odb.dbSBox_destroy(shape)
+                    odb.dbSBox_create(swire, layer, x1, y1 + shift, x2, y2 + shift, kind)
+            moved += 1
+    return moved
+
+
 
 # The rows are cut around the macros first, because a row that already holds
 # a placed cell is left whole, under the RAMs and tiles.
@@ -18,6 +82,11 @@ block = plan.block
 core = block.getCoreArea()
 site = plan.site(cfg.text("SITE"))
 site_width, row_height = site.getWidth(), site.getHeight()
+
+# -----------------------------------------------------------------------------
+# Pads on tracks
+# -----------------------------------------------------------------------------
+print(f"{snap_pads(block, cfg.text('COF_RAM'))} via stacks over the coefficient RAMs moved onto Metal5 tracks")
 
 # -----------------------------------------------------------------------------
 # Placement

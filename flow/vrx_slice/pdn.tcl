@@ -57,16 +57,14 @@ add_pdn_connect -grid tiles -layers {Metal5 TopMetal1}
 # -----------------------------------------------------------------------------
 # Coefficient RAMs, turned
 # -----------------------------------------------------------------------------
-# Turned, their Metal4 supply stripes run east-west, as Metal5 does, and the
-# block's TopMetal1 straps cannot reach them without a layer between. Metal5
-# stripes are laid over the supply stripes, VDD! and VDDARRAY! on one line and
-# VSS! on the next, and the TopMetal1 straps cross those.
-lassign [setting COF_RAM_M5] cof_m5_width cof_m5_pitch cof_m5_offset cof_m5_spacing
+# Turned, their Metal4 supply stripes run east-west under the block's
+# TopMetal1 straps. Stacked vias join the two where they cross; their Metal5
+# pads are one cut row tall and capture.py moves them onto the Metal5
+# tracks, so that Metal5 over the RAMs, the only east-west layer there,
+# keeps its tracks for signals. The TopMetal1 pitch above puts a VDD strap
+# over each RAM's VDD! band.
 define_pdn_grid -name cof_rams -macro -cells [setting COF_RAM] -grid_over_boundary -halo {0 0 0 0}
-add_pdn_stripe -grid cof_rams -layer Metal5 -width $cof_m5_width -pitch $cof_m5_pitch -offset $cof_m5_offset \
-    -spacing $cof_m5_spacing -starts_with POWER
-add_pdn_connect -grid cof_rams -layers {Metal4 Metal5}
-add_pdn_connect -grid cof_rams -layers {Metal5 TopMetal1}
+add_pdn_connect -grid cof_rams -layers {Metal4 TopMetal1} -max_rows 1
 
 # -----------------------------------------------------------------------------
 # South RAMs, mirrored
