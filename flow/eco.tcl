@@ -197,6 +197,59 @@ foreach name [setting HELD_PORTS] {
     unset_case_analysis [get_ports $name]
 }
 repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_utilization [setting MAX_UTILIZATION]
+
+# -----------------------------------------------------------------------------
+# Clock leaves
+# -----------------------------------------------------------------------------
+# The tree builder can leave a leaf buffer far from its registers, and the
+# router then lengthens its net further: in R45 the leaf buffer of five
+# access_clk registers stood 355 um from their centre, and its routed net read
+# 205 ps of clock slew at the typical corner against 150. A leaf buffer that
+# drives only standard-cell registers and stands further than
+# ECO_CLOCK_LEAF_DISTANCE (um, measured along x plus y) from their centre is
+# moved there, and is legalised and routed again as a changed cell.
+proc pull_clock_leaves {limit masters_name} {
+    upvar $masters_name masters
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $outputs] != 1} continue
+        set net [[lindex $outputs 0] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] < 2} continue
+        set sx 0
+        set sy 0
+        set leaf 1
+        foreach load $loads {
+            set sink [[$load getInst] getMaster]
+            if {![$sink isSequential] || [$sink isBlock]} {
+                set leaf 0
+                break
+            }
+            lassign [[$load getInst] getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        if {!$leaf} continue
+        set cx [expr {round($sx / double([llength $loads]))}]
+        set cy [expr {round($sy / double([llength $loads]))}]
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - $cx) + abs($y - $cy)) / 1000.0}]
+        if {$distance <= $limit} continue
+        $inst setLocation $cx $cy
+        dict unset masters [$inst getName]
+        puts "eco: clock leaf [$inst getName] moved [format %.1f $distance] um to its [llength $loads] registers"
+        incr moved
+    }
+    return $moved
+}
+if {[setting ECO_CLOCK_LEAF_DISTANCE] > 0} {
+    pull_clock_leaves [setting ECO_CLOCK_LEAF_DISTANCE] masters
+}
 legalise_changes $masters
 mark "repair"
 
