@@ -62,7 +62,8 @@ R2-2   One error sum per mode cannot separate the factors of a     high      Err
                                                                              specified (sections 9 and 10)
 R2-3   Tile-to-tile hold rests on near-zero wire delay, and the    high      Minimum-delay port budgets at both corners           ``signoff run signoff/vrx_tile.toml`` hold at the
        tile's budgets covered setup only                                     (section 14.2), delay cells allowed inside the tile  fast corner with those budgets (run R13); flat
-                                                                                                                                  timing across the abutments (open)
+                                                                                                                                  timing across the abutments, hold +0.036 ns at
+                                                                                                                                  the fast corner (R43, R45)
 R2-4   Asserting the core reset mid-write can corrupt an SRAM      high      RAM pin registers have no asynchronous reset; the    ``vrx_slice_tb +test=core_reset`` (RAM read back);
        word                                                                  synchronized reset clears their enables at an edge   the structure of vrx_ram_arbiter
 R2-5   An AHB reset mid-transfer can hand the core a torn write    high      Held address, data and direction are not reset;      ``vrx_slice_tb +test=ahb_reset`` and
@@ -185,14 +186,19 @@ DR-13  The top's die-area goal (5.885 mm2) is about the outline    high      Goa
        that R15 could not route                                              with one point of tolerance; the supply and the      (runs/r13_floorplan.rst); the goal at sign-off in
                                                                              RAM-side logic move instead of the channels widen    R43 (open, 6,825,090 um2)
 DR-14  Full-size Metal5 landing pads over a turned RAM leave       high      Pads one TopVia1 row tall, moved onto the Metal5     Straight-track count of R35 to R37 (1,460 of 1,868,
-       fewer straight tracks than R25's stripes                              track grid                                           against 921); no candidate detail-routed (open)
+       fewer straight tracks than R25's stripes                              track grid                                           against 921); on the outline that routes, global
+                                                                                                                                  route without overflow and detailed route clean
+                                                                                                                                  in 46 minutes (R45, runs/r18_sixth_pass.rst)
 DR-15  The RAM channels are short of north-south tracks            high      Port registers beside their RAM's pins, and a        Cut-line budget and overflow maps of R35 to R37;
                                                                              cut-line budget over every channel                   best overflow 920 at placement (R37), open
-DR-16  The ``VDD!`` band strap ties the channel widths to the      low       A TopMetal1 ``VDD`` strap of its own over each       Grid of R35 to R37; IR drop of that grid not yet
-       strap pitch                                                           band                                                 measured at sign-off (open)
+DR-16  The ``VDD!`` band strap ties the channel widths to the      low       A TopMetal1 ``VDD`` strap of its own over each       Grid of R35 to R37. The outline that routes keeps
+       strap pitch                                                           band                                                 the 84 um pitch that puts a strap over each band;
+                                                                                                                                  with the one-row pads its IR drop is 0.255%
+                                                                                                                                  (R45 sign-off); the own strap is not built
 DR-17  The small RAMs' early clock tap costs skew that it does     low       Lead per RAM type: 0.15 ns for the 2048x64 RAMs,     Tree trials R33 and R34 (runs/r15_hold_skew.rst);
-       not buy                                                               none for the 256-word RAMs                           flat skew not yet measured: R31's was lost and
-                                                                                                                                  R43's top had not reached it (open)
+       not buy                                                               none for the 256-word RAMs                           flat core-clock skew 0.608 ns at the slow corner
+                                                                                                                                  and 0.344 ns at the fast (R43), 0.660 and 0.365
+                                                                                                                                  ns (R45), against 0.8 ns
 =====  ==========================================================  ========  ===================================================  ====================================================
 
 The candidate floorplan R37 was then read against the requirements by a

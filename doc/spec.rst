@@ -722,10 +722,14 @@ straps, and its supply pins are the Metal5 straps. The top adds Metal5 straps
 in its own regions and TopMetal1 vertical straps over the whole block. One
 TopMetal1 ``VDD`` strap covers the 38.8 um ``VDD!`` band of each R90 RAM,
 which needs the RAM pitch to be a whole number of the 84 um strap pitch.
-Over each R90 RAM, Metal5 stripes lie along every one of its Metal4 supply
-lines (``VDD!`` and ``VDDARRAY!`` share a line, ``VSS!`` has the next), so
-that every array well is tied; a Metal5 macro grid crosses the Metal4
-supply stripes of the MX row.
+Over each R90 RAM, every TopMetal1 strap joins each Metal4 supply line of
+its net where it crosses it (``VDD!`` and ``VDDARRAY!`` share a line,
+``VSS!`` has the next), so that every array well is tied, through a via
+stack whose Metal5 pad is one cut row tall and stands on a Metal5 track.
+Metal5, the only east-west layer over the RAM, so keeps its tracks for
+signals but for the pads (about 1,460 of 1,868 run straight over each RAM,
+against about 921 with Metal5 stripes along the supply lines). A Metal5
+macro grid crosses the Metal4 supply stripes of the MX row.
 TopMetal2 is left to the chip. The 3% static IR-drop limit is shared as 1.5%
 in the tile and 1.5% in the top.
 

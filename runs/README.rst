@@ -83,6 +83,10 @@ record of each run that decided something follows the table.
    R43  2da7527       vrx_slice   global route  -0.85      -101.8   -0.16     congested    n/a        n/a          Clock RC on Metal4: 1 hold cell
    R43  2da7527       vrx_slice   detail route  n/a        n/a      n/a       n/a          10         n/a          64 passes, 2 h 33 min; 61 antenna nets
    R43  2da7527       vrx_slice   ECO           +0.221     0.00     +0.074    n/a          2          n/a          First pass, extracted after; 71 antenna nets
+   R43  2da7527       vrx_slice   ECO           +0.217     0.00     +0.081    n/a          0          n/a          Second pass, extracted after; 4 antenna nets
+   R43  2da7527       vrx_slice   sign-off      +0.405     0.00     +0.081    n/a          0          448,350 um2  DRC, LVS, routing pass; 26 slew, 8 load pins
+   R43  2da7527       flat        flat timing   +0.101     0.00     +0.036    n/a          n/a        n/a          Skew 0.608 ns slow; PASS
+   R44  0ba4539       vrx_slice   sign-off      +0.426     0.00     +0.081    n/a          0          448,420 um2  Third ECO pass: 0 antenna nets; 26 slew, 7 load
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
@@ -104,4 +108,5 @@ Records
 - r14_reset_and_scan_checks.rst: the bench run of each reset alone and the top's scan isolation with a shaped stimulus (R32)
 - r15_hold_skew.rst: the top's flat hold miss, the RAM clock leads, the tile-pin pads and the top's hold cells by cause (R33, R34)
 - r16_fourth_pass.rst: the fourth full pass (R31) with the ECO stage in make, and the trials on its route (R38 to R42)
-- r17_fifth_pass.rst: the fifth full pass (R43), the run of release 1.0
+- r17_fifth_pass.rst: the fifth full pass (R43), the run of release 1.0, to its sign-off
+- r18_sixth_pass.rst: a third ECO pass (R44), and the one-row-pad grid over the turned RAMs with long nets split in the ECO stage (R45)

@@ -37,7 +37,11 @@ Timeline
    Top detailed route      07:33     10 violations after 64 passes in 2 h 33 min
    Top ECO, first pass     09:05     2 router violations after 64 passes in 1 h 32 min; extracted
                                      result: setup +0.221 ns, hold +0.074 ns
-   Top ECO, second pass    running   Repair and 89 diodes done at 09:06; 102 nets in its detailed route
+   Top ECO, second pass    10:09     0 router violations; 4 antenna nets (restarted at 09:29, after
+                                     the session that began the run ended: 40 minutes)
+   Top final and GDS       10:10
+   Top sign-off            10:34     SIGNOFF FAIL; see "The top's sign-off" below
+   Own checks              10:48     All pass but the top's utilization (pending)
    ======================  ========  ================================================================
 
 
@@ -156,31 +160,99 @@ signal nets made 102 nets to route again.
 State at release
 ================
 
-The release was cut while R43's second ECO pass routed. Its result, the
-top's final stage, its sign-off and the own checks that read the top's final
-layout (layout checks, flat timing, IR sum, the top's hand-off
-views and their check) had not run, so the top's figures in the README come
-from R31 and R25. Of the own checks, the scan shift of every chain of both
-levels and the isolation runs (the top: 7,314 of 12,670 flops active, none
-differs; the tile: 1,564 of 1,565) and the four-state reset check passed on
-R43's placed and synthesized netlists, run by hand in R43's clone with
-``make slice-scan-sim tile-scan-sim xcheck`` while the top routed. ``make tile-handoff`` built the
-tile's views from R43's sign-off run.
+The release (commit 355b005) was cut while R43's second ECO pass routed.
+The session that ran R43 then ended, which stopped the run; the next began
+``make -k -j2 NUM_CORES=8 signoff`` again in the same clone at 09:29, and
+the content stamps kept every stage up to the first ECO pass, so the second
+pass started again from its input. Of the own checks, the scan shift of
+every chain of both levels and the isolation runs (the top: 7,314 of 12,670
+flops active, none differs; the tile: 1,564 of 1,565) and the four-state
+reset check had passed on R43's placed and synthesized netlists, run by
+hand while the top routed. ``make tile-handoff`` built the tile's views
+from R43's sign-off run.
 
+ECO, second pass, end
+=====================
+
+The second pass's detailed route of its 102 nets began with 3,388
+violations, had 30 after 12 passes and ended without a violation:
+
+.. code-block:: text
+
+   eco: round 1, detailed route at 2408 s
+   eco: round 1, 0 router violations
+   [INFO ANT-0002] Found 4 net violations.
+
+The four nets over the antenna ratio are nets that it routed again: the
+cumulative Metal5 ratio on ``net9286``, ``net8965``, ``net9223`` and
+``net9596`` is 254 to 589 against 200.
+
+The top's sign-off
+==================
+
+``signoff run signoff/vrx_slice.toml`` on R43's final top (from
+``5_5_eco2.odb``), 24 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vrx_slice (not signed off): 18 passed; failed: routing, drc,
+   lvs, slack, record; open: bench, coverage, mutants, gatesim, antenna,
+   electrical, goals
+
+routing, drc, lvs and slack fail only because their rows in signoff/pending
+no longer fail ("nothing fails under the pending row ... remove the row"):
+
+- setup at the slow corner +0.405 ns (``rx_valid`` to ``_23104_/D``),
+  recovery +0.216 ns, hold at the fast corner +0.081 ns in both modes
+  (``_21729_/Q`` to ``err_ram2.u_macro/A_DIN[40]``);
+- routing: 0 violations, 0 shorts, 0 opens of 26,592 signal nets;
+- DRC: 0 markers of 590 rules, so the 3.06 um row margin at the macros
+  (a8f4f5f) clears the 416 NW.b1 markers of R25;
+- LVS: 337,631 instances, 27,022 nets and 375 ports compared, 0 faults.
+
+record fails because runs/signoff.csv still holds R25's figures. The open
+items: antenna (the four nets above), electrical (26 pins over the slew
+limit at the slow corner, worst 5.436 ns at ``_18693_/A0`` on a 1,700 um
+net over two RAMs; 8 over the capacitance limit, worst 618.6 fF at
+``place8346/X`` against 600), die area (6,825,090 um2) and the four checks
+that the bench run ``reset_alone`` holds (bench, gatesim, coverage,
+mutants). Other figures: power 143.44 mW over the workload's bands at the
+typical corner, static IR drop 0.252% on VDD and 0.129% on VSS, clock
+slew 90.1 ps at the typical corner, port skew 0.307 ns at the slow corner.
+
+Own checks on the final layout
+==============================
+
+Flat timing (``make flat-timing``) of the top with its six tile instances,
+each with the tile's sign-off parasitics:
+
+.. code-block:: text
+
+   Mode   Corner  Setup WNS  Setup TNS   Hold WNS   Hold TNS     Min     Max    Skew   Sinks
+   func   slow        0.101      0.000      0.212      0.000   2.915   3.860   0.608   12088
+   func   fast        1.487      0.000      0.036      0.000   1.286   1.783   0.344   12088
+   shift  slow       15.274      0.000      0.212      0.000   2.915   3.860   0.608   12648
+   shift  fast       18.941      0.000      0.036      0.000   1.286   1.783   0.344   12648
+   Result: PASS
+
+So the flat hold miss of R25 (-0.082 ns) is gone and the core clock skew is
+0.608 ns at the slow corner against 0.8 ns (R25: 0.919 ns), with the RAM
+clock leads per RAM type. The IR sum of tile and top is 0.298% on VDD and
+0.179% on VSS against 3%. The layout checks pass but the top's utilization
+(22.1% placed, 27.8% at sign-off, against 52 +- 2), the scan shift of all
+nine chains and the isolation runs pass, and so does the four-state reset
+check.
 
 What the records point to next
 ==============================
 
-- The detailed router now sets the top's run time, and all of its last
-  violations lie on Metal5 over the turned coefficient RAMs, where the grid's
-  Metal5 stripe pairs leave about 921 of 1,868 straight tracks. The grid of
-  the floorplan candidates (commit 011bc4a: TopMetal1 joined to the RAMs'
-  Metal4 stripes through stacked vias whose Metal5 pads are one cut row tall
-  and on the track grid, 1,460 straight tracks) was only tried at smaller
-  outlines (R35 to R37). On the outline that routes it would give the router
-  about 540 more east-west tracks over each turned RAM; it is the first
-  change for the next pass, judged at global route and then by the detailed
-  route.
-- The second ECO pass (flow/vrx_slice/eco2.cfg) has not run at full size.
-- Flat timing and skew, the top's DRC with the 3.06 um row margin and LVS
-  need the next complete pass.
+- The four antenna nets: a third ECO pass with the bounded diode repair
+  (R44, runs/r18_sixth_pass.rst).
+- The slew and load misses: the ECO stage's ``repair_design`` has no
+  parasitics of its own for routed nets (EST-0027) and leaves the long
+  routes as they are; the nets with a pin over a limit must be split.
+- The detailed router set the top's run time, and all of its last
+  violations lay on Metal5 over the turned coefficient RAMs, where the
+  grid's Metal5 stripe pairs leave about 921 of 1,868 straight tracks. The
+  one-row-pad grid of the floorplan candidates gives about 540 more
+  east-west tracks over each turned RAM (R45, runs/r18_sixth_pass.rst).
