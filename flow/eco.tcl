@@ -204,8 +204,9 @@ repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_utilization [setting
 # The tree builder can leave a leaf buffer far from its registers, and the
 # router then lengthens its net further: in R45 the leaf buffer of five
 # access_clk registers stood 355 um from their centre, and its routed net read
-# 205 ps of clock slew at the typical corner against 150. A leaf buffer that
-# drives only standard-cell registers and stands further than
+# 205 ps of clock slew at the typical corner against 150, and in R46 a leaf
+# with a dummy load of the tree builder read 193 ps. A leaf buffer that
+# drives only standard-cell registers and dummy loads, and stands further than
 # ECO_CLOCK_LEAF_DISTANCE (um, measured along x plus y) from their centre is
 # moved there, and is legalised and routed again as a changed cell.
 proc pull_clock_leaves {limit masters_name} {
@@ -221,28 +222,40 @@ proc pull_clock_leaves {limit masters_name} {
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         if {[llength $loads] < 2} continue
-        set sx 0
-        set sy 0
+        # The tree builder's dummy loads (cells whose outputs drive nothing)
+        # balance the leaf's load; they move with it.
+        set registers {}
+        set dummies {}
         set leaf 1
         foreach load $loads {
-            set sink [[$load getInst] getMaster]
-            if {![$sink isSequential] || [$sink isBlock]} {
+            set sink [$load getInst]
+            if {[[$sink getMaster] isSequential] && ![[$sink getMaster] isBlock]} {
+                lappend registers $sink
+            } elseif {[llength [lmap iterm [$sink getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]] == 0} {
+                lappend dummies $sink
+            } else {
                 set leaf 0
                 break
             }
-            lassign [[$load getInst] getLocation] x y
+        }
+        if {!$leaf || [llength $registers] < 2} continue
+        set sx 0
+        set sy 0
+        foreach sink $registers {
+            lassign [$sink getLocation] x y
             set sx [expr {$sx + $x}]
             set sy [expr {$sy + $y}]
         }
-        if {!$leaf} continue
-        set cx [expr {round($sx / double([llength $loads]))}]
-        set cy [expr {round($sy / double([llength $loads]))}]
+        set cx [expr {round($sx / double([llength $registers]))}]
+        set cy [expr {round($sy / double([llength $registers]))}]
         lassign [$inst getLocation] x y
         set distance [expr {(abs($x - $cx) + abs($y - $cy)) / 1000.0}]
         if {$distance <= $limit} continue
-        $inst setLocation $cx $cy
-        dict unset masters [$inst getName]
-        puts "eco: clock leaf [$inst getName] moved [format %.1f $distance] um to its [llength $loads] registers"
+        foreach cell [concat [list $inst] $dummies] {
+            $cell setLocation $cx $cy
+            dict unset masters [$cell getName]
+        }
+        puts "eco: clock leaf [$inst getName] moved [format %.1f $distance] um to its [llength $registers] registers, with [llength $dummies] dummy loads"
         incr moved
     }
     return $moved
