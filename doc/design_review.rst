@@ -184,7 +184,7 @@ Case   Failing case                                                Severity  Fix
 =====  ==========================================================  ========  ===================================================  ====================================================
 DR-13  The top's die-area goal (5.885 mm2) is about the outline    high      Goals at the outline of the utilization targets      Trial global routes of R35 to R37
        that R15 could not route                                              with one point of tolerance; the supply and the      (runs/r13_floorplan.rst); the goal at sign-off in
-                                                                             RAM-side logic move instead of the channels widen    R43 (open, 6,825,090 um2)
+                                                                             RAM-side logic move instead of the channels widen    R46 (open, 6,825,085 um2)
 DR-14  Full-size Metal5 landing pads over a turned RAM leave       high      Pads one TopVia1 row tall, moved onto the Metal5     Straight-track count of R35 to R37 (1,460 of 1,868,
        fewer straight tracks than R25's stripes                              track grid                                           against 921); on the outline that routes, global
                                                                                                                                   route without overflow and detailed route clean

@@ -261,18 +261,15 @@ Over the south RAMs                     Metal5 macro grid over the RAMs' Metal4 
 11 Figures of the current build
 ===============================
 
-The table gives the figures that will change with the implementation. All
-come from run R25 (runs/r12_third_pass.rst), which built the tile at commit
-b7b2387 and the top at commit 4c57862, with a macro halo of 2.0 um. R25 is
-the last run with a complete sign-off report of the top. The current halo of
-2.88 um (commit a8f4f5f) and the ECO passes were run in R31 and R43, whose
-top sign-off is partial or not yet reached: R31 read setup -0.337 ns on one
-endpoint with hold passing (runs/r16_fourth_pass.rst). R43 (commit 2da7527)
-rebuilt the tile with R25's figures to the last digit
-(runs/r17_fifth_pass.rst).
+The table gives the figures that will change with the implementation. The
+top's come from run R46 (runs/r18_sixth_pass.rst) at commit aff83d8, whose
+build through the detailed route is R45's (commit 0fdd76f, the same flow
+files); the tile's from R43 (commit 2da7527, runs/r17_fifth_pass.rst). The
+views of section 12 were written from these runs. R46's top is not signed
+off: its open items are listed in the README and in signoff/pending.
 
 ==========================================  ============================================  ==============================
-Figure                                      R25                                           Source
+Figure                                      R46 (top), R43 (tile)                         Source
 ==========================================  ============================================  ==============================
 Outline                                     6,029.76 x 1,131.90 um (6.825 mm2)            Sign-off of the top
 Core                                        6,020.16 x 1,122.66 um                        Sign-off of the top
@@ -280,18 +277,21 @@ West pins, first and last                   ``rx_valid`` at y = 388.92 um,      
                                             ``scan_ahb_out`` at y = 742.98 um
 East pins, first and last                   ``dec_valid`` at y = 509.04 um,               Pin view of the floorplan
                                             ``scan_out[7]`` at y = 622.44 um
-TopMetal1 supply straps                     75 of ``VDD``, 74 of ``VSS``                  Final database
-Mean clock arrival, slow / fast             ``core_clk`` 3.391 / 1.491 ns,                Sign-off of the top
-                                            ``ahb_clk`` 1.214 / 0.496 ns
-Core clock insertion, skew (flat)           At most 4.059 ns, skew 0.919 ns slow          scripts/flat_timing
-                                            (limit 0.8 ns), 0.452 ns fast
-Setup slack, ``func`` slow                  -1.457 ns on 25 endpoints                     Sign-off of the top
-Hold slack, fast                            -0.045 ns on 3 scan endpoints                 Sign-off of the top
-Setup slack, ``shift`` slow                 +13.377 ns                                    Sign-off of the top
-Static IR drop, top                         0.216% (VSS), 0.130% (VDD)                    Sign-off of the top
-Static IR drop, tile                        0.051% (VSS), 0.047% (VDD)                    Sign-off of the tile
-Static IR drop, both levels                 0.267% (VSS), 0.177% (VDD), limit 3%          scripts/ir_total.py
-Power, typical corner                       104.8 mW, of which 79.4 mW in the six tiles   Sign-off of the top
+TopMetal1 supply straps                     75 of ``VDD``, 74 of ``VSS``                  Sign-off of the top (IR drop)
+Mean clock arrival, slow / fast             ``core_clk`` 3.083 / 1.355 ns,                Sign-off of the top
+                                            ``ahb_clk`` 1.392 / 0.543 ns
+Core clock insertion, skew (flat)           At most 3.650 ns, skew 0.661 ns slow          scripts/flat_timing
+                                            (limit 0.8 ns), 0.365 ns fast
+Setup slack, ``func`` slow                  +0.329 ns (recovery +0.233 ns)                Sign-off of the top
+Hold slack, fast                            +0.064 ns in both modes                       Sign-off of the top
+Setup slack, ``shift`` slow                 +17.529 ns                                    Sign-off of the top
+Clock slew, typical                         193.32 ps on 4 pins of one leaf (limit        Sign-off of the top
+                                            150 ps, open)
+Static IR drop, top                         0.263% (VDD), 0.124% (VSS)                    Sign-off of the top
+Static IR drop, tile                        0.047% (VDD), 0.051% (VSS)                    Sign-off of the tile
+Static IR drop, both levels                 0.310% (VDD), 0.175% (VSS), limit 3%          scripts/ir_total.py
+Power, typical corner                       141.8 mW over the four bands of               Sign-off of the top
+                                            ``workload``, 111.2 mW of it in the RAMs
 ==========================================  ============================================  ==============================
 
 12 Views and how to rebuild them

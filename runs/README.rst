@@ -87,6 +87,12 @@ record of each run that decided something follows the table.
    R43  2da7527       vrx_slice   sign-off      +0.405     0.00     +0.081    n/a          0          448,350 um2  DRC, LVS, routing pass; 26 slew, 8 load pins
    R43  2da7527       flat        flat timing   +0.101     0.00     +0.036    n/a          n/a        n/a          Skew 0.608 ns slow; PASS
    R44  0ba4539       vrx_slice   sign-off      +0.426     0.00     +0.081    n/a          0          448,420 um2  Third ECO pass: 0 antenna nets; 26 slew, 7 load
+   R45  0fdd76f       vrx_slice   global route  0.00       0.00     -0.21     0            n/a        n/a          One-row pads over the turned RAMs
+   R45  0fdd76f       vrx_slice   detail route  n/a        n/a      n/a       n/a          0          n/a          22 passes, 46 min at 6 threads; 53 antenna nets
+   R45  0fdd76f       vrx_slice   sign-off      +0.269     0.00     +0.068    n/a          0          436,697 um2  Slew, load pass; clock slew 205 ps; 1 antenna net
+   R46  aff83d8       vrx_slice   sign-off      +0.329     0.00     +0.064    n/a          0          436,811 um2  R45's route, clock-leaf rule; clock slew 193 ps
+   R46  aff83d8       flat        flat timing   +0.101     0.00     +0.036    n/a          n/a        n/a          Skew 0.661 ns slow; PASS
+   R47  a7c3b6b       vrx_slice   ECO trial     +0.328     0.00     +0.064    n/a          0          n/a          Fourth pass on R46: clock slew 53.2 ps
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records

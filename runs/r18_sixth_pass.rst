@@ -191,3 +191,114 @@ Flat timing of R45 (``make flat-timing`` in its own checks):
    shift  slow       15.701      0.000      0.198      0.000   2.675   3.650   0.660   12648
    shift  fast       18.955      0.000      0.036      0.000   1.158   1.663   0.365   12648
    Result: PASS
+
+R46: R45's route with the clock-leaf rule
+=========================================
+
+Commit aff83d8 adds two things to the ECO stage: a leaf clock buffer that
+drives only standard-cell registers and stands over 200 um (along x plus y)
+from their centre is moved there and routed again as a changed cell
+(``ECO_CLOCK_LEAF_DISTANCE``); and the third pass may take four bounded
+diode rounds. R46 is ``make -k -j2 NUM_CORES=8 signoff`` at aff83d8 in a
+clone whose build folder was a copy of R45's through the detailed route (the
+content stamps kept it), so R46 shares R45's synthesis, placement, clock
+tree, global and detailed route, and ran the three ECO passes, the final
+stage, both sign-offs, the own checks, the record run and ``make handoff``.
+
+.. table:: Stages of R46 (clock times of the stage's end; the run began at 12:09)
+   :widths: auto
+
+   ======================  ========  ================================================================
+   Stage                   Ended     Result
+   ======================  ========  ================================================================
+   ECO, first pass         12:29     Leaves ``clkbuf_5_0`` and ``clkbuf_5_2`` of ``access_clk`` moved
+                                     280 and 355 um; 255 nets routed clean; 63 antenna nets
+   ECO, second pass        12:44     81 diodes, 65 nets routed clean; 19 antenna nets
+   ECO, third pass         13:10     38, 5 and 6 diodes in three rounds; 0 antenna nets
+   Final and GDS           13:11
+   Top sign-off            13:27     SIGNOFF FAIL, see below
+   Own checks              13:37     All pass but the top's utilization (pending)
+   ======================  ========  ================================================================
+
+Sign-off, with the pending list of aff83d8:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vrx_slice (not signed off): 17 passed; failed: routing,
+   antenna, drc, lvs, slack, clocks, electrical, record; open: bench,
+   coverage, mutants, gatesim, goals
+
+routing, antenna, DRC, LVS, slack and electrical fail only because their
+pending rows no longer fail, and record because runs/signoff.csv held R25's
+figures; both were updated from this run. The figures: setup +0.329 ns at
+the slow corner (recovery +0.233 ns), hold +0.064 ns at the fast corner in
+both modes, 0 router violations, 0 antenna nets, 0 DRC markers, LVS clean,
+no pin over the slew, capacitance or fanout limits, static IR drop 0.263%
+on VDD and 0.124% on VSS, power 141.8 mW at the typical corner over the
+workload's bands (111.2 mW of it in the RAMs), 3,322,867 um of wire,
+176,359 vias, 23,657 cells and 436,811 um2 of cells at the top.
+
+The clock class fails: 4 pins over the 150 ps slew limit at the typical
+corner, worst 193.32 ps at ``_23686_/CLK``, on the leaf
+``clknet_5_3__leaf_u_host.u_regs.access_clk``. Its buffer stands 355 um
+from its four registers, and the tree builder hung a dummy load (an
+``sg13g2_inv_1`` with no output net) on the same leaf, so the new rule, which
+asked for registers alone, left it where it was (R45's worst leaf,
+``clkbuf_5_2``, had no dummy load and was moved).
+
+Own checks: flat timing passes (setup +0.101 ns, hold +0.036 ns, core-clock
+skew 0.661 ns at the slow corner and 0.365 ns at the fast, insertion at most
+3.650 ns); IR sum 0.310% on VDD and 0.175% on VSS against 3%; scan shift
+of all nine chains and the isolation runs pass; the four-state reset check
+passes; the top's utilization is 22.1% placed and 27.1% at sign-off against
+52 +- 2 (pending). ``make handoff`` and ``make view-check`` on R46: both
+levels' views written, the view check passes (the top: 373 signal pins with
+both antenna areas, and the tile's LEF pins met by the top's wires on 7,408
+pins of six tiles).
+
+``signoff run signoff/vrx_slice.toml --release`` on R46 refuses; the
+release line of the README gives its verdict.
+
+R47: a fourth ECO pass on R46 (trial)
+=====================================
+
+Commit a7c3b6b lets the clock-leaf rule move a leaf with dummy loads as
+well, moving the dummies with it. As a trial it ran as a fourth ECO pass on
+R46's ``5_6_eco3.odb`` (flow/eco.tcl by hand, 4 threads, with an own
+settings file that named the pass ``eco4``), then the final stage, and
+``signoff run --only clocks,electrical,slack,antenna,routing``:
+
+.. code-block:: text
+
+   eco: extracted, setup: worst 0.2724 ns, 0 endpoints short
+   eco: extracted, hold: worst 0.0644 ns, 0 endpoints short
+   eco: clock leaf clkbuf_5_1__f_u_host.u_regs.access_clk moved 269.7 um to its 4 registers, with 1 dummy loads
+   eco: clock leaf clkbuf_5_3__f_u_host.u_regs.access_clk moved 355.2 um to its 4 registers, with 1 dummy loads
+   eco: 11 nets to route again
+   eco: round 1, 0 router violations
+   [INFO ANT-0002] Found 0 net violations.
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row vrx_slice:clocks: remove the row
+
+Clock slew is then at most 53.2 ps at the typical corner (R46: 193.32 ps),
+the AHB clock's port skew 0.125 ns, setup +0.328 ns and hold +0.064 ns.
+DRC, LVS and the other checks were not run on the trial, and no run of
+commit a7c3b6b has gone through ``make signoff``, so the clock row stays
+in signoff/pending with R46's figure.
+
+What the records point to next
+==============================
+
+- A ``make signoff`` from an empty build folder at the head, which runs the
+  clock-leaf rule with dummy loads in the first ECO pass: it should close
+  the clock class, and it gives the top's figures from one clean build.
+- With the one-row pads the detailed route takes 46 minutes and the ECO
+  passes about an hour, so a smaller outline toward the die-area goal can
+  be judged at the detailed route in one session.
+- The bench run ``reset_alone`` (9 wait states against 8) is unchanged; the
+  checks that it holds (bench, gatesim, coverage, mutants) stay open.
