@@ -256,8 +256,17 @@ levels' views written, the view check passes (the top: 373 signal pins with
 both antenna areas, and the tile's LEF pins met by the top's wires on 7,408
 pins of six tiles).
 
-``signoff run signoff/vrx_slice.toml --release`` on R46 refuses; the
-release line of the README gives its verdict.
+``signoff run signoff/vrx_slice.toml --release`` on R46, with the pending
+list updated from R46, refuses:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vrx_slice (not signed off): 24 passed; failed: bench,
+   coverage, mutants, gatesim, clocks, goals
+
+A first release run, started with aff83d8's pending list, also failed the
+checks whose pending rows no longer fail (routing, antenna, DRC, LVS, slack,
+electrical).
 
 R47: a fourth ECO pass on R46 (trial)
 =====================================

@@ -35,8 +35,10 @@ the top had a finished run). Its figures come from two runs:
   stages taken from R43's build by their content stamps, and its global and
   detailed route at 6 threads (runs/r18_sixth_pass.rst). Setup, hold, slew,
   load, antennas, routing, DRC, LVS, IR drop, flat timing and skew pass; the
-  open items follow. `signoff run --release` on R46's top refuses with
-  SIGNOFF FAIL, as it must while items are open. `make handoff` wrote both
+  open items follow. `signoff run --release` on R46's top, with this
+  revision's pending list, refuses as it must while items are open:
+  `SIGNOFF FAIL vrx_slice (not signed off): 24 passed; failed: bench,
+  coverage, mutants, gatesim, clocks, goals`. `make handoff` wrote both
   levels' views from R43's tile and R46's top, and `make view-check` passes.
 
 Commits after aff83d8 change the ECO stage's clock-leaf rule (a7c3b6b,
