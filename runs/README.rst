@@ -93,6 +93,7 @@ record of each run that decided something follows the table.
    R46  aff83d8       vrx_slice   sign-off      +0.329     0.00     +0.064    n/a          0          436,811 um2  R45's route, clock-leaf rule; clock slew 193 ps
    R46  aff83d8       flat        flat timing   +0.101     0.00     +0.036    n/a          n/a        n/a          Skew 0.661 ns slow; PASS
    R47  a7c3b6b       vrx_slice   ECO trial     +0.328     0.00     +0.064    n/a          0          n/a          Fourth pass on R46: clock slew 53.2 ps
+   R48  9d222b1       vrx_slice   ECO           n/a        n/a      n/a       n/a          0          n/a          4 leaves moved; stopped in third pass
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records

@@ -300,6 +300,29 @@ DRC, LVS and the other checks were not run on the trial, and no run of
 commit a7c3b6b has gone through ``make signoff``, so the clock row stays
 in signoff/pending with R46's figure.
 
+R48: the head's ECO stage on R45's route
+========================================
+
+R48 is ``make -k -j2 NUM_CORES=8 signoff`` at commit 9d222b1 (whose flow
+equals a7c3b6b's) in a clone whose build folder held R45's stages through
+the detailed route, begun at 13:44. Its first ECO pass moved all four far
+leaves of ``access_clk``:
+
+.. code-block:: text
+
+   eco: clock leaf clkbuf_5_0__f_u_host.u_regs.access_clk moved 280.4 um to its 5 registers, with 0 dummy loads
+   eco: clock leaf clkbuf_5_1__f_u_host.u_regs.access_clk moved 269.7 um to its 4 registers, with 1 dummy loads
+   eco: clock leaf clkbuf_5_2__f_u_host.u_regs.access_clk moved 355.3 um to its 5 registers, with 0 dummy loads
+   eco: clock leaf clkbuf_5_3__f_u_host.u_regs.access_clk moved 355.2 um to its 4 registers, with 1 dummy loads
+
+and routed 257 nets clean (1,321 s, 63 antenna nets). The second pass added
+79 diodes and routed clean (1,040 s, 11 antenna nets left); the third added
+25 diodes in its first round (3 nets left) and 3 in its second, after
+whose reroute 5 nets were over the ratio; it began its third round at
+14:49. The session ended before the pass, the final stage and the sign-off
+finished, which stops the run: R48 has no sign-off figure, and the top's
+figures stay R46's.
+
 What the records point to next
 ==============================
 

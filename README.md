@@ -42,7 +42,8 @@ the top had a finished run). Its figures come from two runs:
   levels' views from R43's tile and R46's top, and `make view-check` passes.
 
 Commits after aff83d8 change the ECO stage's clock-leaf rule (a7c3b6b,
-tried on R46's routed top as R47, not yet through `make signoff`) and
+tried on R46's routed top as R47; R48 ran it through the ECO passes on R45's
+route but had not reached sign-off when this revision was cut) and
 documents, records and the pending list.
 
 The top's open items (signoff/pending gives each with its run and commit):
