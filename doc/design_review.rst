@@ -133,25 +133,29 @@ V-8   Scan shift of every chain, and isolation of the chains   scripts/scan_shif
                                                                                                                      ``make scan-sim-selftest``
 ====  =======================================================  ====================================================  ========================================
 
-All runs of V-1 to V-6 pass against the model except one. V-3 and V-5 share
-the run ``reset_alone``, which fails against the RTL and is listed open.
-When a core reset meets a register write in its last wait states,
-``ahb_hreadyout`` stays low for 9 cycles, one more than the interface
-description's section 3 allows. The AHB side learns of the core reset
-through its ready synchronizer, then its decision copy, and only then
-answers ERROR, which takes three cycles after the reset. The run finds 6 to
-8 such points among 140 steps of 1 ns, while the 3.7 ns steps of
-``reset_sweep`` find none. Gate simulation of R25's synthesis and final
-netlists shows the same 9 cycles. Either the RTL answers sooner or the
-interface description allows the longer wait when a core reset meets a
-transfer. An answer one cycle sooner needs a second register that samples
-the ready synchronizer on the edge where the ready flop does, and a reset
-at that edge could then end the transfer OKAY with ``ahb_hresp`` high,
-which breaks the AHB protocol; that is why the slave samples it in one flop
-alone. The likely change is therefore the interface description's bound,
-which is not made here. While the run fails, sign-off cannot measure the
-top's coverage and mutants, so those checks stand on signoff/pending with
-the run.
+All runs of V-1 to V-6 pass against the model. V-3 and V-5 share the run
+``reset_alone``, which failed against the RTL up to commit 2366618: when a
+core reset met a register write in its last wait states, ``ahb_hreadyout``
+stayed low for 9 cycles, one more than the interface description's section
+3 allows (6 to 8 of 140 points of 1 ns, R32; the 3.7 ns steps of
+``reset_sweep`` found none). The AHB side learns of a core reset through its
+ready synchronizer, which the link reset clears at once. The ready register
+sampled the synchronizer on the deciding edge and stayed low, the decision
+copy fell on the same edge, and the slave answered ERROR only on the edge
+after, so the response ended three edges after the reset. A second register
+sampling the synchronizer on the deciding edge would have let a reset at
+that edge end the transfer OKAY with ``ahb_hresp`` high. The slave now
+decides the completion in ACK on that edge in one register,
+``decided_ok``, the only one that samples the synchronizer for it, and a
+second register, ``decided``, marks the cycle after. In that cycle
+``ahb_hreadyout`` and ``ahb_hresp`` are formed from the two registers: OKAY
+if the synchronizer was high, otherwise the first cycle of the ERROR
+response, whose second cycle follows. A reset in the last wait cycle
+therefore costs the ERROR cycle and no further wait cycle, and no mixture
+of the two answers can occur. The bench's ``reset_alone`` run then finds
+no point over 8 wait states among its 140 (runs/r19_clean_build.rst), and
+the other eleven runs pass unchanged. The two outputs now pass through one
+gate after their registers, inside the 9 ns output delay of the interface.
 
 The checks also leave these weaknesses.
 

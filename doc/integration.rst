@@ -177,11 +177,10 @@ returns. A transfer that the core had already taken completes intact, and
 one that it had not taken is cancelled. The first ``frm_symbol`` after a
 core reset starts operation.
 
-A core reset that meets a register write in its last wait states holds
-``ahb_hreadyout`` low for 9 cycles before the ERROR response completes,
-one more than the interface description's section 3 allows. This is an
-open miss of the run ``reset_alone`` (R32), listed in the design review's
-section 4.
+A core reset that meets a register write in its last wait states ends it
+with the two-cycle ERROR response within the 8 wait states of the interface
+description's section 3. ``ahb_hreadyout`` and ``ahb_hresp`` pass through
+one gate after their registers (the design review's section 4).
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so the tester
 controls both resets directly.

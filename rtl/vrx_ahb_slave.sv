@@ -47,6 +47,10 @@ module vrx_ahb_slave (
   logic       legal;
   logic       issue;
   logic       complete;
+  logic       ready_q;
+  logic       resp_q;
+  logic       decided;
+  logic       decided_ok;
 
   // ------------------------------------------------------------------
   // Synchronizers
@@ -108,55 +112,76 @@ module vrx_ahb_slave (
   // ------------------------------------------------------------------
   // Transfer state and response
   // ------------------------------------------------------------------
+  // The completion of a transfer in ACK is decided on one edge by one flop,
+  // decided_ok, the only flop that samples ready_seen for it: a core reset
+  // arriving on that edge either completes the transfer OKAY or makes the
+  // next cycle the first cycle of the ERROR response, never a mixture of
+  // the two. decided marks the cycle after that edge, and the responses of
+  // that cycle are formed from the two flops, so that a reset in the last
+  // wait cycle costs one ERROR cycle and not a further wait cycle.
+  assign ahb_hreadyout = ready_q || (decided && decided_ok);
+  assign ahb_hresp     = resp_q  || (decided && !decided_ok);
+
   always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
-      state         <= IDLE;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp     <= 1'b0;
-      ahb_hrdata    <= '0;
-    end else if (ahb_hreadyout) begin
       state      <= IDLE;
-      ahb_hresp  <= 1'b0;
+      ready_q    <= 1'b1;
+      resp_q     <= 1'b0;
+      decided    <= 1'b0;
+      decided_ok <= 1'b0;
       ahb_hrdata <= '0;
-      if (take) begin
-        ahb_hreadyout <= 1'b0;
-        if (!legal || !(link_up || window_open)) begin
-          state     <= ERROR;
-          ahb_hresp <= 1'b1;
-        end else if (ahb_hwrite || !link_up) begin
-          state <= SEND;
-        end else begin
-          state <= ACK;
-        end
-      end
     end else begin
-      case (state)
-        SEND: begin
-          if (link_up) begin
+      decided <= 1'b0;
+      if (ahb_hreadyout) begin
+        state      <= IDLE;
+        ready_q    <= 1'b1;
+        resp_q     <= 1'b0;
+        ahb_hrdata <= '0;
+        if (take) begin
+          ready_q <= 1'b0;
+          if (!legal || !(link_up || window_open)) begin
+            state  <= ERROR;
+            resp_q <= 1'b1;
+          end else if (ahb_hwrite || !link_up) begin
+            state <= SEND;
+          end else begin
             state <= ACK;
-          end else if (!window_open) begin
-            state     <= ERROR;
-            ahb_hresp <= 1'b1;
           end
         end
-
-        // Only ahb_hreadyout samples ready_seen. A core reset arriving on
-        // this edge then either completes the transfer or leaves it to the
-        // ERROR path in the next cycle, never a mixture of the two.
-        ACK: begin
-          ahb_hreadyout <= complete && ready_seen;
-          ahb_hrdata    <= (complete && !request_write) ? ack_rdata : '0;
-          if (!link_up) begin
-            state     <= ERROR;
-            ahb_hresp <= 1'b1;
+      end else if (decided) begin
+        // First cycle of the ERROR response after a core reset on the
+        // deciding edge; the second follows.
+        state   <= IDLE;
+        ready_q <= 1'b1;
+        resp_q  <= 1'b1;
+      end else begin
+        case (state)
+          SEND: begin
+            if (link_up) begin
+              state <= ACK;
+            end else if (!window_open) begin
+              state  <= ERROR;
+              resp_q <= 1'b1;
+            end
           end
-        end
 
-        default: begin
-          state         <= IDLE;
-          ahb_hreadyout <= 1'b1;
-        end
-      endcase
+          ACK: begin
+            if (complete) begin
+              decided    <= 1'b1;
+              decided_ok <= ready_seen;
+              ahb_hrdata <= request_write ? '0 : ack_rdata;
+            end else if (!link_up) begin
+              state  <= ERROR;
+              resp_q <= 1'b1;
+            end
+          end
+
+          default: begin
+            state   <= IDLE;
+            ready_q <= 1'b1;
+          end
+        endcase
+      end
     end
   end
 
