@@ -159,13 +159,10 @@ gate after their registers, inside the 9 ns output delay of the interface.
 
 The checks also leave these weaknesses.
 
-- Sign-off's power check has no ``[power]`` window, so it averages the
-  activity of the whole ``workload`` run, of which the first 2.36 ms of
-  3.20 ms load the RAMs through the slave. The bench prints
-  ``traffic_start_ns`` and ``traffic_end_ns`` around the four bands, which
-  no window uses yet. The 104.8 mW of R25 therefore understates a
-  sustained band at the top, while each tile counts with its own
-  workload run.
+- Sign-off's power check reads the top's activity over the four bands of
+  the ``workload`` run (``[power]`` from ``traffic_start_ns`` to
+  ``traffic_end_ns``), after the RAMs have been loaded through the slave.
+  Each tile counts with its own workload run.
 - The four-state check releases both resets together, from synthesis
   netlists. A lone reset is checked for unknown values only by gate
   simulation, which starts from random and all-ones states.
@@ -175,6 +172,46 @@ The checks also leave these weaknesses.
 - The tile bench holds twelve runs, the most that sign-off takes, so the
   tile's reset has its one run (``+test=reset +mode=2``, 11 cycles) and no
   run at the minimum length.
+
+Mutants that survive
+--------------------
+
+Sign-off's mutant check passes at both levels, with these survivors (top:
+29 of 30 and 18 of 20 on commit e1455e3; tile: 30 of 30 and 18 of 20 in
+R50). Each was applied by hand to a copy of the RTL and run through every
+bench run of its level beside the unchanged design, with every output port
+compared on every ``core_clk`` cycle. Each changes internal state and no
+port, and the reasons below show why none can reach a port while
+``tile_mode`` is tied, ``test_mode`` is 0 and each reset lasts its 100 ns.
+No test was added for them.
+
+.. table:: Surviving mutants
+   :widths: auto
+
+   =====  ==========================================================  ====================================================================
+   Level  Mutant                                                      Why no port can see it
+   =====  ==========================================================  ====================================================================
+   Top    14: ``u_feeder.cof_data[104]`` inverted on its hold path     The bit is wrong only while no frame is captured. It belongs to
+                                                                      mode 4's column, which tile 3 loads only in the six cycles after a
+                                                                      tone's samples, when the register holds that tone's frames
+   Top    104 (control): ``u_tile5.u_detect.weighted_valid`` not      The tile's reset synchronizer holds the reset over two edges, and
+          reset                                                       the flop takes the already cleared ``scaled_valid`` at the first.
+                                                                      The one extra load of ``u_equalized`` is overwritten before use
+   Top    106 (control): ``u_tile6`` schedule, steps below 3 always   Tile 6 uses no product of step 0. The extra loads of steps 1 and 2
+          valid                                                       add into the entry of an absent tone, which ``sum_final`` writes
+                                                                      whole before any read
+   Tile   99 (control): the column-3 factor register loads in every   Column 3 is read only by cancellation step 4, which runs only for
+          mode                                                        ``tile_mode`` of 2 or less, where the design loads it too
+   Tile   104 (control): ``u_schedule.phase`` not reset               The first sample load sets the phase in both designs. Until then
+                                                                      no register loads, and the rotated entry pointer only renames
+                                                                      entries that each tone writes before it reads them
+   =====  ==========================================================  ====================================================================
+
+Two weaknesses follow from this. The proof in sign-off's mutant check
+treats ``tile_mode`` as an input that may change in any cycle, so a mutant
+that relies on the tie can only be set down as a survivor. No bench run
+asserts the core reset while a tile's ``weighted_valid`` is high, so reset
+timing against the tone pipeline is exercised thinly.
 
 5 Review of the revision after the first full pass
 ===================================================
