@@ -132,15 +132,17 @@ define level_backend
 $(1)_ECO    := $$(wildcard $$($(1)_CFG)/eco.cfg)
 $(1)_ECO2   := $$(wildcard $$($(1)_CFG)/eco2.cfg)
 $(1)_ECO3   := $$(wildcard $$($(1)_CFG)/eco3.cfg)
-$(1)_ROUTED := $$(if $$($(1)_ECO),$$(if $$($(1)_ECO2),$$(if $$($(1)_ECO3),5_6_eco3,5_5_eco2),5_4_eco),5_3_droute)
+$(1)_ECO4   := $$(wildcard $$($(1)_CFG)/eco4.cfg)
+$(1)_ROUTED := $$(if $$($(1)_ECO),$$(if $$($(1)_ECO2),$$(if $$($(1)_ECO3),$$(if $$($(1)_ECO4),5_7_eco4,5_6_eco3),5_5_eco2),5_4_eco),5_3_droute)
 
-.PHONY: $(1)-cts $(1)-groute $(1)-droute $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-groute $(1)-droute $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-eco4 $(1)-final $(1)-gds
 $(1)-cts:    $$($(1)_DIR)/5_1_cts.odb
 $(1)-groute: $$($(1)_DIR)/5_2_groute.odb
 $(1)-droute: $$($(1)_DIR)/5_3_droute.odb
 $(1)-eco:    $$($(1)_DIR)/5_4_eco.odb
 $(1)-eco2:   $$($(1)_DIR)/5_5_eco2.odb
 $(1)-eco3:   $$($(1)_DIR)/5_6_eco3.odb
+$(1)-eco4:   $$($(1)_DIR)/5_7_eco4.odb
 $(1)-final:  $$($(1)_DIR)/6_final.odb
 $(1)-gds:    $$($(1)_DIR)/6_final.gds
 
@@ -192,6 +194,15 @@ $$($(1)_DIR)/5_6_eco3.odb: $$($(1)_DIR)/5_5_eco2.odb FORCE
 	       constraints/$(2).func.sdc $$($(1)_VIEWS) \
 	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2) $$($(1)_ECO3)' \
 	         INPUT=$$< OUTPUT=$$@ $$(RUN) $$($(1)_DIR)/logs/5_6_eco3.log $$(OPENROAD) flow/eco.tcl"
+
+# A fourth ECO file runs flow/eco_limits.tcl on the third pass's database: it
+# mends the fanout, slew and capacitance misses that the passes leave.
+$$($(1)_DIR)/5_7_eco4.odb: $$($(1)_DIR)/5_6_eco3.odb FORCE
+	@$$(STAMP) $$@.stamp --out $$@ \
+	  --in $$< $$(FLOW_TCL) flow/eco_limits.tcl flow/extract.tcl $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2) $$($(1)_ECO3) $$($(1)_ECO4) \
+	       constraints/$(2).func.sdc $$($(1)_VIEWS) \
+	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2) $$($(1)_ECO3) $$($(1)_ECO4)' \
+	         INPUT=$$< OUTPUT=$$@ $$(RUN) $$($(1)_DIR)/logs/5_7_eco4.log $$(OPENROAD) flow/eco_limits.tcl"
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/$$($(1)_ROUTED).odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.spef \

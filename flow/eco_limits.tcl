@@ -1,0 +1,257 @@
+# =============================================================================
+# eco_limits.tcl               Fanout, slew and capacitance misses after the ECO
+# =============================================================================
+
+# The ECO passes (eco.tcl) repair on the extraction, but their repair_design
+# has no parasitics of its own for routed nets (EST-0027), and no pass counts
+# fanout. This stage reads the extraction of the last pass's result and mends
+# each limit miss by hand, touching only the nets of the miss:
+# - a driver over its fanout limit is cloned beside itself, and its loads are
+#   shared out in order of height, so that every copy stays on the same level
+#   of its tree (no clock level is added);
+# - a net with a pin over the slew or capacitance limit gets one buffer
+#   (ECO_LIMIT_BUFFER) at its driver, which then drives all of its loads
+#   (insert_buffer appends a number to the names it is given).
+# The new cells are legalised with every other cell locked, the changed nets
+# are routed again, and diodes are added in bounded rounds.
+
+source [file dirname [info script]]/common.tcl
+
+set start [clock seconds]
+proc mark {step} {
+    puts "eco_limits: $step at [expr {[clock seconds] - $::start}] s"
+}
+
+load_stage $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+set_dont_use [setting DONT_USE]
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
+    -clock [setting CLOCK_MIN_LAYER]-[setting MAX_ROUTING_LAYER]
+foreach {layer adjustment} [setting LAYER_ADJUSTMENTS] {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+if {![grt::have_routes]} {
+    error "the database holds no global route"
+}
+
+# The extraction runs in a session of its own, as in eco.tcl.
+set spef [file rootname $::env(OUTPUT)]_routed
+exec env SPEF_PREFIX=$spef openroad -no_init -no_splash -exit \
+    [file dirname [info script]]/extract.tcl > [report_file [setting ECO_TAG]_extract.log] 2>@ stderr
+foreach {corner scale} [setting CORNER_CAPACITANCE] {
+    read_spef -corner $corner ${spef}_$corner.spef
+}
+remove_fillers
+
+set block [ord::get_db_block]
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] 1
+}
+
+# Each line of a violator report names a pin, its limit and its value, and
+# ends in (VIOLATED); slew and capacitance lines give the slack as well.
+proc violators {option} {
+    sta::redirect_string_begin
+    report_check_types $option -violators
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {![string match "*(VIOLATED)" $line]} continue
+        set fields [regexp -inline -all {\S+} $line]
+        if {[llength $fields] < 4 || [llength $fields] > 5 || ![string is double [lindex $fields 1]] || ![string is double [lindex $fields 2]]} {
+            error "eco_limits: cannot read the violator line: $line"
+        }
+        lappend found [lrange $fields 0 2]
+    }
+    return $found
+}
+
+proc driver_iterm {pin_name} {
+    set cut [string last / $pin_name]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+    if {$cut < 0 || $inst eq "NULL"} {
+        error "eco_limits: no cell for the pin $pin_name"
+    }
+    return [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+}
+
+proc load_iterms {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+set touched {}
+
+# -----------------------------------------------------------------------------
+# Slew and capacitance misses, read before any edit
+# -----------------------------------------------------------------------------
+set limit_nets {}
+foreach miss [concat [violators -max_slew] [violators -max_capacitance]] {
+    set net [[driver_iterm [lindex $miss 0]] getNet]
+    if {$net ne "NULL" && [$net getName] ni $limit_nets} {
+        lappend limit_nets [$net getName]
+    }
+}
+# -----------------------------------------------------------------------------
+# Fanout
+# -----------------------------------------------------------------------------
+global_route -start_incremental
+set fanout_misses [violators -max_fanout]
+puts "eco_limits: [llength $fanout_misses] drivers over the fanout limit"
+foreach miss $fanout_misses {
+    lassign $miss pin_name limit fanout
+    set driver [driver_iterm $pin_name]
+    if {![$driver isOutputSignal]} {
+        error "eco_limits: the fanout miss $pin_name is not an output"
+    }
+    set inst [$driver getInst]
+    set net [$driver getNet]
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1 || [llength [$net getBTerms]]} {
+        error "eco_limits: [$inst getName] is not a one-input driver of cells only"
+    }
+    set input_net [[lindex $inputs 0] getNet]
+    set loads [lsort -command {apply {{a b} {
+        lassign [[$a getInst] getLocation] ax ay
+        lassign [[$b getInst] getLocation] bx by
+        expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx))}
+    }}} [load_iterms $net]]
+    set limit [expr {int($limit)}]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    lappend touched [$net getName] [$input_net getName]
+    lassign [$inst getLocation] x y
+    for {set k 1} {$k < $groups} {incr k} {
+        set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$k"]
+        set clone_net [odb::dbNet_create $block "[$net getName]_copy$k"]
+        $clone_net setSigType [$net getSigType]
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $clone_net setNonDefaultRule [$net getNonDefaultRule]
+        }
+        [$clone findITerm [[[lindex $inputs 0] getMTerm] getName]] connect $input_net
+        [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+        foreach load [lrange $loads [expr {$k * $size}] [expr {($k + 1) * $size - 1}]] {
+            $load disconnect
+            $load connect $clone_net
+        }
+        $clone setOrient [$inst getOrient]
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        lappend touched [$clone_net getName]
+    }
+    puts "eco_limits: $pin_name drove $fanout loads (limit $limit), now $groups drivers of at most $size"
+}
+
+# -----------------------------------------------------------------------------
+# Slew and capacitance
+# -----------------------------------------------------------------------------
+puts "eco_limits: [llength $limit_nets] nets with a pin over the slew or capacitance limit"
+set added 0
+foreach name $limit_nets {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+        error "eco_limits: the limit miss on $name is on a clock or a port, which this stage does not buffer"
+    }
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1} {
+        error "eco_limits: $name has [llength $drivers] drivers"
+    }
+    set pins [lmap iterm [load_iterms $net] {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+            error "eco_limits: no timing pin for a load of $name"
+        }
+        set pin
+    }]
+    lassign [[[lindex $drivers 0] getInst] getLocation] x y
+    incr added
+    insert_buffer -buffer_cell [setting ECO_LIMIT_BUFFER] -load_pins $pins \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_limit_$added -net_name eco_limit_net_$added
+    lappend touched $name
+    puts "eco_limits: $name buffered at its driver ([llength $pins] loads)"
+}
+
+# -----------------------------------------------------------------------------
+# Legalisation of the new cells alone
+# -----------------------------------------------------------------------------
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+mark "edits"
+
+set finish [list -end_incremental]
+if {[setting ALLOW_CONGESTION]} {
+    lappend finish -allow_congestion
+}
+global_route {*}$finish
+
+# -----------------------------------------------------------------------------
+# Antennas and detailed route
+# -----------------------------------------------------------------------------
+# The nets of every new cell are routed again with the touched ones: the
+# clones, the buffers and, after each round of repair, the diodes.
+proc new_cell_nets {old_cells} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $old_cells [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend names [$net getName]
+            }
+        }
+        dict set old_cells [$inst getName] 1
+    }
+    return [list $names $old_cells]
+}
+
+set antenna_options [list -diode_only -iterations 1 -ratio_margin [setting ANTENNA_MARGIN]]
+if {[setting ALLOW_CONGESTION]} {
+    lappend antenna_options -allow_congestion
+}
+set route_options [list -droute_end_iter [setting DROUTE_END_ITER] \
+                        -or_seed 7 -verbose 1 -output_drc [report_file [setting ECO_TAG]_drc.rpt]]
+set names $touched
+for {set round 1} {$round <= [setting ECO_ANTENNA_ROUNDS]} {incr round} {
+    repair_antennas {*}$antenna_options
+    lassign [new_cell_nets $old_cells] fresh old_cells
+    set names [lsort -unique [concat $names $fresh]]
+    if {![llength $names]} {
+        puts "eco_limits: round $round, no net to route again"
+        break
+    }
+    puts "eco_limits: round $round, [llength $names] nets to route again"
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_limits: no net $name to route again"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route {*}$route_options
+    mark "round $round, detailed route"
+    set handle [open [report_file [setting ECO_TAG]_drc.rpt]]
+    puts "eco_limits: round $round, [regexp -all {violation type:} [read $handle]] router violations"
+    close $handle
+    set names {}
+    if {[check_antennas -report_file [report_file [setting ECO_TAG]_antennas.txt]] == 0} break
+}
+
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
+save_stage $::env(OUTPUT)
+mark "saved"
