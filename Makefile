@@ -157,7 +157,7 @@ $$($(1)_DIR)/5_1_cts.odb: $$($(1)_DIR)/4_place.odb FORCE
 $$($(1)_DIR)/5_2_groute.odb: $$($(1)_DIR)/5_1_cts.odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ \
 	  --in $$< $$(FLOW_TCL) flow/groute.tcl $$($(1)_CFG)/route.cfg constraints/$(2).func.sdc $$($(1)_VIEWS) \
-	       $$(wildcard $$($(1)_CFG)/tile_diodes.tcl) \
+	       $$(wildcard $$($(1)_CFG)/tile_diodes.tcl) $$(wildcard $$($(1)_CFG)/port_diodes.tcl) \
 	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg' INPUT=$$< OUTPUT=$$@ \
 	         $$(RUN) $$($(1)_DIR)/logs/5_2_groute.log $$(OPENROAD) flow/groute.tcl"
 

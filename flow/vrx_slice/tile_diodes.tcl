@@ -6,7 +6,8 @@
 # top wire that ends on a gate inside a tile, nor a tile output that drives a
 # long top wire. A diode is placed beside every tile input that the top drives
 # and beside every top gate that a tile drives. Links between neighbouring
-# tiles cross only the 10 um channel and get none.
+# tiles cross only the 10 um channel and get none here: each tile puts a
+# diode beside its own west and east input pins (flow/vrx_tile/port_diodes.tcl).
 set diode_master [[ord::get_db] findMaster [setting TILE_DIODE]]
 if {$diode_master eq "NULL"} {
     error "cell [setting TILE_DIODE] is not in the library"
