@@ -225,7 +225,7 @@ Case   Failing case                                                Severity  Fix
 =====  ==========================================================  ========  ===================================================  ====================================================
 DR-13  The top's die-area goal (5.885 mm2) is about the outline    high      Goals at the outline of the utilization targets      Trial global routes of R35 to R37
        that R15 could not route                                              with one point of tolerance; the supply and the      (runs/r13_floorplan.rst); the goal at sign-off in
-                                                                             RAM-side logic move instead of the channels widen    R46 (open, 6,825,085 um2)
+                                                                             RAM-side logic move instead of the channels widen    R46 and R51 (open, 6,825,085 um2)
 DR-14  Full-size Metal5 landing pads over a turned RAM leave       high      Pads one TopVia1 row tall, moved onto the Metal5     Straight-track count of R35 to R37 (1,460 of 1,868,
        fewer straight tracks than R25's stripes                              track grid                                           against 921); on the outline that routes, global
                                                                                                                                   route without overflow and detailed route clean
@@ -262,8 +262,11 @@ FR-3   The north margin holds three whole rows, not four: the      low       Add
 FR-4   A turned RAM's Metal2 pins stand as little as 0.51 um       medium    Place the RAMs where most pins meet a track          A pin-access count by RAM in the floorplan stage;
        apart; at R37's position 216 of ``cof_ram2``'s 350 signal             (0.25 um higher gives 231 of 352)                    the detailed route of a candidate
        pins have a Metal3 track through them
-FR-5   The root buffer of ``clk_west0`` drives 16 loads against    medium    Split the column's root in the trunk                 Tree stage of the next candidate
-       the limit of 8 in R37's tree
+FR-5   The root buffer of ``clk_west0`` drives 16 loads against    medium    Split the column's root in the trunk                 Tree stage of the next candidate. On the outline
+       the limit of 8 in R37's tree                                                                                               that routes the tree builder did the same to
+                                                                                                                                  ``clk_west3`` and the AHB clock (R51); the fourth
+                                                                                                                                  ECO stage clones such a root (R51, partial sign-off
+                                                                                                                                  electrical)
 FR-6   Section 15 states the 84 um strap pitch that the RAM pitch  low       The specification describes the built grid, and      Section 15 of the specification
        must divide, while R37 uses 168 um                                    section 13.3 the candidates' grid
 =====  ==========================================================  ========  ===================================================  ====================================================
@@ -276,3 +279,19 @@ edge, whose channel cut is used to 0.28. The well spacing at the RAMs leaves
 0.85 um past their rows. Not checked: detailed routing, DRC and LVS of a
 candidate, pin access at the south RAMs, the cells' n-well overhang, and the
 IR drop of the candidates' grid at sign-off.
+
+Found by the runs
+-----------------
+
+=====  ==========================================================  ========  ===================================================  ====================================================
+Case   Failing case                                                Severity  Fix                                                  Covered by
+=====  ==========================================================  ========  ===================================================  ====================================================
+RF-1   A link between neighbouring tiles is one net that neither   high      A diode beside each west and east input pin of the   The kit's antenna deck made strict as 'signoff
+       tile's router sees whole; sign-off reads the tile as an               tile (flow/vrx_tile/port_diodes.tcl)                 help closing' gives it (section ihp-sg13g2), run by
+       abstract without antenna areas. In R51's top GDS the                                                                       hand on R53's top GDS, not yet run
+       strict antenna deck flagged 140 gate polygons on the
+       links, 100 over the ratio of 220 (worst 368.1)
+RF-2   The global router may detour a short net far from its       medium    The first ECO pass splits the net at its driver      R51 and R52 (runs/r19_clean_build.rst); not
+       pins: one net with its loads within 400 um of the driver              on the extraction                                    detected before the detailed route
+       was routed out to 3,022 um (R51), 11.5 ns of setup
+=====  ==========================================================  ========  ===================================================  ====================================================

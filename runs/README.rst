@@ -94,6 +94,24 @@ record of each run that decided something follows the table.
    R46  aff83d8       flat        flat timing   +0.101     0.00     +0.036    n/a          n/a        n/a          Skew 0.661 ns slow; PASS
    R47  a7c3b6b       vrx_slice   ECO trial     +0.328     0.00     +0.064    n/a          0          n/a          Fourth pass on R46: clock slew 53.2 ps
    R48  9d222b1       vrx_slice   ECO           n/a        n/a      n/a       n/a          0          n/a          4 leaves moved; stopped in third pass
+   R49  n/a           vrx_slice   n/a           n/a        n/a      n/a       n/a          n/a        n/a          Stopped before sign-off; not kept
+   R50  e1455e3       vrx_tile    mutants       n/a        n/a      n/a       n/a          n/a        n/a          30 of 30, 18 of 20; build lost
+   R51  b3da237       vrx_tile    sign-off      +0.069     0.00     +0.012    0            0          296,610 um2  make signoff, fresh clone; PASS
+   R51  b3da237       vrx_slice   global route  -4.35      -48.83   -0.18     0            n/a        n/a          One net detoured to x = 3,022 um
+   R51  b3da237       vrx_slice   detail route  n/a        n/a      n/a       n/a          0          n/a          22 passes, 42 min; 58 antenna nets
+   R51  b3da237       vrx_slice   ECO           +0.490     0.00     +0.078    n/a          0          n/a          Third pass, extracted; 0 antenna nets
+   R51  b3da237       vrx_slice   sign-off      +0.496     0.00     +0.068    n/a          0          439,996 um2  Fails electrical: fanout 16, 2 nets
+   R51  b3da237       flat        flat timing   +0.101     0.00     +0.036    n/a          n/a        n/a          Skew 0.619 ns slow; PASS
+   R51  ba6deb2       vrx_slice   ECO limits    n/a        n/a      n/a       n/a          0          n/a          4 drivers cloned, 2 nets buffered
+   R51  ba6deb2       vrx_slice   sign-off      n/a        n/a      n/a       n/a          n/a        n/a          Partial: electrical 19 of 19; lost
+   R52  ba6deb2       vrx_tile    sign-off      +0.069     0.00     +0.012    0            0          296,610 um2  make signoff, fresh clone; PASS
+   R52  ba6deb2       vrx_slice   global route  -4.35      -48.83   -0.18     0            n/a        n/a          As R51
+   R52  ba6deb2       vrx_slice   ECO           +0.297     0.00     +0.047    n/a          0          n/a          Second pass, extracted before; stopped
+   R53  445ae62       vrx_tile    sign-off      -0.013     -0.02    +0.013    0            0          300,420 um2  Link diodes; setup misses 2 endpoints
+   R53  ecdefb3       vrx_tile    sign-off      +0.092     0.00     +0.018    0            0          300,555 um2  Tile ECO pass; PASS
+   R53  ecdefb3       vrx_slice   global route  0.00       0.00     -0.28     0            n/a        n/a          454 diodes; no detour
+   R53  ecdefb3       vrx_slice   detail route  n/a        n/a      n/a       n/a          0          n/a          63 min beside R52
+   R53  ecdefb3       vrx_slice   ECO           +0.400     0.00     +0.057    n/a          0          n/a          First pass, extracted after; 80 antenna nets
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
@@ -117,3 +135,4 @@ Records
 - r16_fourth_pass.rst: the fourth full pass (R31) with the ECO stage in make, and the trials on its route (R38 to R42)
 - r17_fifth_pass.rst: the fifth full pass (R43), the run of release 1.0, to its sign-off
 - r18_sixth_pass.rst: a third ECO pass (R44), and the one-row-pad grid over the turned RAMs with long nets split in the ECO stage (R45)
+- r19_clean_build.rst: clean builds (R49 to R52), the stage for limit misses after the ECO passes, and the tile's link diodes with its ECO pass (R53)

@@ -1,0 +1,247 @@
+.. ====================================================================
+.. r19_clean_build.rst : clean builds of both levels (R49 to R53)
+.. ====================================================================
+
+######################################################################
+R49 to R53: clean builds, a stage for limit misses, and link diodes
+######################################################################
+
+R48 ran the clock-leaf rule through the ECO passes on R45's route and
+stopped before its sign-off (runs/r18_sixth_pass.rst). The runs below build
+both levels from an empty build folder, with ``make -k -j2 NUM_CORES=8
+signoff`` in a fresh clone, so that the figures come from one clean build.
+
+R49 and R50
+===========
+
+R49 was stopped before its sign-off. R50 was a clean build at commit
+e1455e3 (the AHB slave's completion register); the tile's mutant check in
+it gave 30 of 30 and 18 of 20 (doc/design_review.rst, section 5), and then
+its build folder was lost with its machine, before the top had a figure.
+
+R51: a clean build at b3da237
+=============================
+
+R51 began at 18:48 in an empty build folder at commit b3da237, whose flow
+files equal e1455e3's.
+
+The tile
+--------
+
+The tile's GDS was written at 19:07 and its sign-off gave SIGNOFF PASS with
+all 28 checks, with R43's figures: setup +0.0686 ns at the slow corner,
+hold +0.0123 ns at the fast corner, 15,059 synthesised cells, 296,610 um2
+of placed cells in a die of 470,880 um2, 13.23 mW. ``signoff run
+--release -j4`` on it also gave SIGNOFF PASS 28.
+
+The top to its third ECO pass
+-----------------------------
+
+=============  =====  ============================================================
+Stage          Ended  Result
+=============  =====  ============================================================
+synthesis      18:48  14,042 cells
+floorplan      19:07  after the tile's views
+placement      19:09
+clock tree     19:18
+global route   19:22  no overflow; estimate: setup -4.35 ns (TNS -48.83), hold -0.18 ns
+detail route   20:04  22 passes, 42 minutes, 0 violations, 58 antenna nets
+first ECO      20:40  537 nets routed again, 0 violations, 76 antenna nets
+second ECO     21:26  126 diodes, 88 nets, 0 violations, 13 antenna nets
+third ECO      21:52  29 and then 2 diodes, 0 antenna nets
+=============  =====  ============================================================
+
+The global route's setup estimate of -4.35 ns came from one net.
+``_03524_``, driven by an ``sg13g2_o21ai_1`` at (1,943, 258) um whose loads
+lie between x = 1,552 and 1,944 um, was detoured by the global router, and
+its detailed wire reached x = 3,021.6 um. The first ECO pass read it on the
+extraction (setup -11.547 ns on 38 endpoints, hold -0.156 ns on 12):
+
+.. code-block:: text
+
+   eco: extracted, setup: worst -11.5471 ns, 38 endpoints short
+   eco: extracted, hold: worst -0.1558 ns, 12 endpoints short
+
+That pass moved the six ``rdata_clk`` leaves 504.7 to 954.3 um to their
+registers, resized 30 cells and swapped 10 (to -4.840 ns), added 109 hold
+buffers, and split the long net with an ``sg13g2_buf_8`` beside its driver
+(the driver's net is then 40 um long). The second pass read setup
++0.2968 ns and hold +0.0469 ns on the extraction, the third +0.4900 ns and
++0.0779 ns.
+
+First sign-off of the top
+-------------------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL vrx_slice: 27 passed; failed: electrical, record; open: goals
+
+bench, coverage (lines and branches 100%), mutants (96.7% and 90%), gatesim
+and clocks (clock slew at most 53.9 ps at the typical corner) passed, the
+first time for all five on a routed top. Setup +0.49616 ns, hold
++0.06798 ns, 24,013 cells with 439,996 um2, 3,456,415 um of wire,
+142.05 mW (111.2 mW in the RAMs), IR drop 0.433% of VDD, clock skew
+0.619 ns, port skew 0.245 ns. ``record`` failed because runs/signoff.csv
+was older than the run. ``electrical`` failed on five pins:
+
+- ``_14486_/B``, slew 3.501 ns, and ``_14485_/Y`` (an ``sg13g2_nor2_2`` at
+  (2,173, 273) um), 524.2 fF, on one net whose load lies 310 um north and
+  whose wire reaches x = 2,997 um;
+- ``_22926_/Q``, 316.9 fF;
+- fanout 16 at ``clkbuf_0_clk_west3/X`` and at
+  ``clkbuf_0_u_host.u_regs.access_clk/X``: the tree builder hung all 16
+  leaf-level buffers of each tree on its root, already in 5_1_cts.odb.
+
+The project's own checks all passed except the top's utilization (22.1%
+placed, 27.3% at sign-off): flat timing setup +0.101 ns and hold +0.212 ns
+at the slow corner, +1.613 ns and +0.036 ns at the fast corner, skew
+0.619 ns slow and 0.334 ns fast, insertion at most 3.644 ns; the IR sum
+0.480% of VDD and 0.161% of VSS; 8 and 9 scan chains shift; the four-state
+reset check; 652 links a tile pair, on straight Metal3.
+
+A stage for the limit misses
+----------------------------
+
+The three ECO passes left these five pins: their repair sizes gates and
+splits long nets with a pin over a limit, and none of them splits a clock
+root. Commit ba6deb2 adds the stage ``5_7_eco4`` (``make slice-eco4``,
+flow/eco_limits.tcl, flow/vrx_slice/eco4.cfg). On the extraction of the
+third pass it reads the pins over the fanout, slew and capacitance limits,
+clones each driver over the fanout limit and gives each clone half of the
+loads sorted by height, puts one ``sg13g2_buf_8`` at the driver of each net
+over the slew or capacitance limit, legalises only the new cells, and routes the touched
+nets again with bounded antenna rounds. On R51's third pass:
+
+.. code-block:: text
+
+   TODO-R52 lines from the eco4 log
+
+The two clock roots then drive 8 and 8 leaf buffers each; ``place8971``
+(12 loads: 9 antenna diodes and 3 cells) and ``fanout14013`` (9 loads) were
+split as well; ``_10388_`` and ``cof_pin_data[26]`` got their buffer. The
+stage took 286 s. A second ``make -k -j2 NUM_CORES=8 signoff`` in the same
+clone kept every stage by its content stamps, ran the stage's successors,
+and passed at the tile again; at the top, electrical (19 of 19), slack,
+clocks, bench, coverage, gatesim, mutants, ir, routing, rtl and lvs had
+passed when the machine was shut down, with drc, goals, record and the
+own checks still running. R51's build folder was lost with the machine.
+
+The strict antenna deck
+-----------------------
+
+signoff's antenna check reads the routed nets with the hardened tile as an
+abstract, and the kit's antenna deck counts a driver that only a higher
+metal joins (``signoff help closing``, section ihp-sg13g2). The stricter
+copy of the deck that the section gives was run on both GDS of R51 with
+four threads:
+
+- the tile (2 min 40 s): 4 nets, 8 gate polygons, at ratios of 200.2 to
+  203.0, under the 220 that may stand;
+- the top before the fourth ECO stage (15 minutes): 140 gate polygons, 100
+  of them over 220 and the worst at 368.1, all at the five tile-to-tile
+  boundaries, on gates at tile k's east edge (x = 459 to 463 um in the
+  tile) and at tile k+1's west edge (x = 15 to 61 um in the tile).
+
+These are the links between neighbouring tiles: one net in the flat layout,
+from a driver in one tile over its pin and the 10 um Metal3 crossing to
+gates in the next, which neither tile's router sees whole. The top's hook
+(flow/vrx_slice/tile_diodes.tcl) puts diodes only where top wires meet a
+tile, since the 10 um channels hold no cells.
+
+R52: the clean build at ba6deb2
+===============================
+
+R52 is ``make -k -j2 NUM_CORES=8 signoff`` in a fresh clone at commit
+ba6deb2 (R51's flow with the fourth ECO stage), begun at 23:04 in an empty
+build folder. Its stages repeat R51's at every figure read so far: the
+tile's sign-off (SIGNOFF PASS 28, setup +0.068618 ns, hold +0.012317 ns,
+296,610 um2 of cells), the top's 535 diodes in five rounds at global route
+with its estimate of -4.35 ns, and the first ECO pass's extraction
+(-11.5471 ns on 38 endpoints, hold -0.1558 ns on 12) and moves of the six
+``rdata_clk`` leaves. It ran beside R53, which slowed both: the top's
+detailed route took 78 minutes against R51's 42, and its first ECO pass
+77 minutes against 36.
+
+Its second ECO pass read R51's figures too (setup +0.2968 ns, hold
++0.0469 ns on the extraction, 88 nets to route again). R52 was stopped at
+03:57 in that pass's detailed route, so that R53 had the machine to itself:
+R52 has no sign-off of the top, and its stages show that the build repeats
+R51 at eight threads.
+
+R53: diodes at the tile's link inputs
+=====================================
+
+The fix for the links belongs to the tile, whose router sees the gates
+behind its input pins. Commit 445ae62 adds the tile's global-route hook
+flow/vrx_tile/port_diodes.tcl: before the global route it puts one
+``sg13g2_antennanp`` at each of the 652 west and east input pins, at the
+core's edge beside the pin, and legalises (largest move 19.5 um, mean
+0.4 um). The north inputs come from the top, whose hook already puts a
+diode beside each of them. R53 began at 23:08 in an empty build folder at
+445ae62, with ``make -k -j2 NUM_CORES=8 signoff``, beside R52.
+
+The tile's detailed route was clean after eight passes, against seven in
+R52, and its sign-off failed on setup alone:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 51 s
+           fail setup/func/slow_1p08V_125C: -0.012797 ns (at least 0), _26017_/Q to _27230_/D; 2 of 3167 endpoints miss, by 0.02098 ns in all
+
+The launching ``sg13g2_sdfrbpq_1`` drove 180.7 fF of routed wire with
+1.138 ns of slew, 1.107 ns of clock-to-output. The tile had no ECO stage:
+its repair runs on the global route's parasitics. Commit ecdefb3 adds one
+(flow/vrx_tile/eco.cfg, the top's flow/eco.tcl): on the extraction it
+repairs setup with a 0.05 ns margin and hold with 0.01 ns, splits nets over
+a limit and moves far clock leaves, as at the top. The run was stopped, the
+ECO stage was made in the same folder (``make NUM_CORES=8 tile-eco``), and
+``make -k -j2 NUM_CORES=8 signoff`` was started again there; the content
+stamps kept every stage whose inputs had not changed (the tile through its
+detailed route and the top's synthesis and floorplan).
+
+.. code-block:: text
+
+   eco: extracted, setup: worst -0.0128 ns, 2 endpoints short
+   eco: extracted, hold: worst 0.0068 ns, 0 endpoints short
+   [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco: clock leaf clkbuf_3_7_0_u_detect.u_scaled.gated_clk moved 214.8 um to its 4 registers, with 0 dummy loads
+   eco: after repair, setup: worst 0.0748 ns, 0 endpoints short
+   eco: after repair, hold: worst 0.0143 ns, 0 endpoints short
+   eco: 58 nets to route again
+   eco: round 1, 0 router violations
+   eco: round 2, 0 router violations
+   eco: saved at 1763 s
+
+The tile's sign-off then passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS vrx_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+
+with setup +0.09247 ns (R43: +0.068618), hold +0.017938 ns (+0.012317),
+300,560 um2 of placed cells (+3,950 um2: 652 diodes of 5.44 um2 and the
+ECO's cells), 13.233 mW. The strict antenna deck on its GDS (4 min 40 s,
+four threads) flagged nothing in any of its 31 rules.
+
+The top
+-------
+
+=============  =====  ============================================================
+Stage          Ended  Result
+=============  =====  ============================================================
+placement      00:33  on the tile's new views
+clock tree     00:45
+global route   00:54  no overflow; estimate: setup 0.00 ns, hold -0.28 ns; 454 diodes in four rounds
+detail route   01:57  0 violations
+first ECO      02:31  713 nets routed again, 0 violations, 80 antenna nets
+second ECO     03:22  126 diodes, 105 nets, 0 violations, 10 antenna nets
+=============  =====  ============================================================
+
+The long net of R51 and R52 was not detoured here: the first ECO pass read
+setup -0.6953 ns on 2 endpoints and hold -0.0780 ns on 15 on the
+extraction, and +0.3974 ns and +0.0800 ns after its repair, which moved the
+six ``rdata_clk`` leaves 556.2 to 953.7 um.
+
+The third ECO pass (34 diodes, 34 nets) was still in its detailed route
+when this record was written.

@@ -22,71 +22,82 @@ channels, under the supply grid.
 ## Release 1.0
 
 Release 1.0 is this revision (it was first marked at commit 355b005, before
-the top had a finished run). Its figures come from two runs:
+the top had a finished run). The tile's figures come from run R53: `make
+-k -j2 NUM_CORES=8 signoff` in a fresh clone that began with an empty build
+folder at commit 445ae62. After the tile's first sign-off missed setup, the tile's
+ECO pass was added (commit ecdefb3) and made in the same folder, and `make
+-k -j2 NUM_CORES=8 signoff` was run there again; the content stamps kept
+the stages whose inputs were unchanged (runs/r19_clean_build.rst). Commits
+after ecdefb3 change only documents, records and the pending list.
 
-- **`vrx_tile` is signed off**: SIGNOFF PASS with all 28 checks in R43
-  (`make -k -j2 NUM_CORES=8 signoff` in a fresh clone that began empty at
-  commit 2da7527), and `signoff run --release` also passes. No input of the
-  tile has changed since.
-- **`vrx_slice` is not signed off.** Its figures come from R46 at commit
-  aff83d8: `make -k -j2 NUM_CORES=8 signoff`, whose build folder held R45's
-  stages through the detailed route. R45 (commit 0fdd76f, the same flow files
-  through the detailed route) ran the top from synthesis, with the tile's
-  stages taken from R43's build by their content stamps, and its global and
-  detailed route at 6 threads (runs/r18_sixth_pass.rst). Setup, hold, slew,
-  load, antennas, routing, DRC, LVS, IR drop, flat timing and skew pass; the
-  open items follow. `signoff run --release` on R46's top, with this
-  revision's pending list, refuses as it must while items are open:
-  `SIGNOFF FAIL vrx_slice (not signed off): 24 passed; failed: bench,
-  coverage, mutants, gatesim, clocks, goals`. `make handoff` wrote both
-  levels' views from R43's tile and R46's top, and `make view-check` passes.
-
-Commits after aff83d8 change the ECO stage's clock-leaf rule (a7c3b6b,
-tried on R46's routed top as R47; R48 ran it through the ECO passes on R45's
-route but had not reached sign-off when this revision was cut) and
-documents, records and the pending list.
+- **`vrx_tile` is signed off**: SIGNOFF PASS with all 28 checks in R53.
+  Setup +0.092 ns, hold +0.018 ns; 652 link diodes and one ECO pass since
+  R43. `signoff run --release` has not been run on R53's tile; on R51's
+  tile (commit b3da237, no diodes) it gave SIGNOFF PASS 28.
+- **`vrx_slice`**: not yet signed off at this revision. R53's top was in its third ECO
+  pass when this revision was cut. The top's latest sign-off figures come
+  from R51 (commit b3da237, a clean build on another machine, lost with it):
+  `SIGNOFF FAIL vrx_slice: 27 passed; failed: electrical, record; open:
+  goals`, with bench, coverage, mutants, gatesim and clocks passing for the
+  first time on a routed top. The fourth ECO stage (commit ba6deb2) was made
+  on R51's third pass, and a second sign-off of that result passed
+  electrical (19 of 19), slack, clocks, bench, coverage, gatesim, mutants,
+  ir, routing, rtl and lvs before its machine was shut down, with drc,
+  goals and record unfinished.
 
 The top's open items (signoff/pending gives each with its run and commit):
 
 | Item | Best figure | Run | Cause |
 | --- | --- | --- | --- |
-| Clock slew, typical corner | 4 pins over 150 ps, worst 193.32 ps (R46); 53.2 ps in the trial R47 | R46, R47 | A leaf buffer of the AHB registers' gated clock stands 355 um from its registers. The ECO stage moves such leaves to their registers, but in R46 not those with a dummy load of the tree builder; a7c3b6b moves those too, and as a fourth ECO pass on R46 (R47) the clock check passed, but no full run of that commit has reached sign-off |
-| Die area | 6,825,085 um2 against at most 5,885,000 um2 | R46 | The channels were widened until the top routed; three floorplans at 5,883,018 um2 (R35 to R37, runs/r13_floorplan.rst) overflowed the global route. The one-row pads, which routed on the wide outline in 46 minutes, have not yet been tried on a smaller one |
-| Utilization | 22.1% placed, 27.1% at sign-off, against 52% | R46 | The same outline |
-| Bench run `reset_alone` | `ahb_hreadyout` low for 9 cycles against 8 | R32, R46 | A core reset that meets a write's last wait states reaches the slave's ERROR answer through its ready synchronizer and its decision copy; answering one cycle sooner could end a transfer OKAY with HRESP high (doc/design_review.rst, section 4) |
-| Coverage and mutants of the top | not measured while `reset_alone` fails | R32, R46 | As above; both passed before the run was added (R25: lines 100%, branches 100%) |
+| Die area (goal) | 6,825,085 um2 against at most 5,885,000 um2 | R51 | The channels were widened until the top routed; three floorplans at 5,883,018 um2 (R35 to R37, runs/r13_floorplan.rst) overflowed the global route. At their demand the four RAM channels need about 65 um more width than the goal leaves, so the goal needs less traffic between the south channel and the RAM channels, not another division of the same width |
+| Utilization | 22.1% placed, 27.3% at sign-off, against 52% | R51 | The same outline |
+| Sign-off of the top at this revision | R51: electrical failed on 5 pins, mended by the fourth ECO stage in its partial second sign-off | R51, R53 | R53's top had not finished; drc, goals and record of the fourth stage's result were not reached in R51 |
 
-runs/README.rst lists every run; runs/r18_sixth_pass.rst holds R44 to R47,
-runs/r17_fifth_pass.rst R43. doc/integration.rst gives chip integration the
-block's pins, clocks, resets, supplies, keep-outs and views.
+Weaknesses that sign-off does not judge, found by the runs named:
+
+- Antennas across the tile edges. sign-off reads the tile as an abstract
+  with no antenna areas. The kit's antenna deck made strict as 'signoff
+  help closing' (section ihp-sg13g2) gives it flagged 140 gate polygons in
+  R51's top GDS, 100 of them over the ratio of 220 that may stand (worst
+  368.1), all on the links between neighbouring tiles. Since commit
+  445ae62 each tile puts a diode beside each of its 652 west and east input
+  pins; R53's top GDS, with them, had not been written when this revision was cut. This deck is run by hand, not by `make signoff`.
+- The global router may detour a short net far from its pins: in R51 and R52
+  one net with its loads within 400 um of the driver was routed out to
+  3,022 um, and only the first ECO pass's buffer mended it (11.5 ns of
+  setup). No check looks for such a detour before the detailed route.
+
+runs/README.rst lists every run; runs/r19_clean_build.rst holds R49 to R53.
+doc/integration.rst gives chip integration the block's pins, clocks, resets,
+supplies, keep-outs and views.
 
 ## Targets and measured results
 
-Each figure names its run: R43 for the tile (commit 2da7527), R46 for the
-top (commit aff83d8), R47 for the trial of the clock-leaf rule.
+Each row names its run: R53 for the tile (commits 445ae62 and ecdefb3), R51
+for the top (commit b3da237).
 
 | Target | Limit | Tile | Top | Run |
 | --- | --- | --- | --- | --- |
-| Setup at the slow corner, func | slack >= 0 at 11.322 ns | +0.069 ns | +0.329 ns (recovery +0.233 ns) | R43 tile, R46 top |
-| Hold at the fast corner, both modes | slack >= 0 | +0.012 ns | +0.064 ns | R43 tile, R46 top |
-| Scan shift at 25 MHz | slack >= 0 | setup +1.031 ns, hold +0.012 ns | setup +17.529 ns, hold +0.064 ns | R43 tile, R46 top |
-| Scan chains in simulation | every chain shifts | 8 of 8 | 9 of 9 | R43, R46 |
-| Slew, load and fanout | no pin over the Liberty limits | none | none | R43 tile, R46 top |
-| Utilization | tile 58%, top 52% | 57.6% placed, 65.2% at sign-off | 22.1% placed, 27.1% at sign-off | R43, R46 |
-| Die area (goal) | tile <= 480,000 um2, top <= 5,885,000 um2 | 470,880 um2 | 6,825,085 um2 | R43 tile, R46 top |
-| Outline | about 5:1 | 470.88 x 1,000 um | 6,029.76 x 1,131.90 um, 5.3:1 | R43, R46 |
-| Channels between tiles | at most 20 um | | 10.08 um, no cells | R46 layout checks |
-| Core clock skew and insertion, flat | 0.8 ns, 4.6 ns | 0.441 ns in the tile | flat 0.661 ns at slow, 0.365 ns at fast; insertion at most 3.650 ns | R43 tile, R46 flat timing |
-| Flat setup and hold, six tiles in place | slack >= 0 | | setup +0.101 ns, hold +0.036 ns | R46 flat timing |
-| Clock slew | 150 ps at the typical corner | 92.5 ps | 193.32 ps on 4 pins (open); 53.2 ps in the trial | R43 tile, R46 top, R47 |
-| Static IR drop | 3% for both levels | 0.051% | 0.263%; 0.310% summed | R43 tile, R46 |
-| Power, typical corner | (reported) | 13.23 mW | 141.8 mW over the four bands of `workload` | R43 tile, R46 top |
-| Antennas | none over the ratio | none | none | R43 tile, R46 top |
-| DRC and LVS | no violation | clean, extra rules included | clean (the kit's extra rules are not run above 10,000 cells) | R43 tile, R46 top |
-| Decision hop | at most 7 cycles | 5 | | R43 tile bench |
-| Samples in to all decisions out | at most 48 cycles | | 47 | R46 top bench |
-| Band | 1,536 cycles | | 1,536 | R46 top bench |
-| Cells (estimate) | 16,000 a tile, 15,000 in the top, 111,000 in all | 15,059 | 13,926 at synthesis; 96,840 placed in all levels | synthesis, R43 tile, R46 top |
+| Setup at the slow corner, func | slack >= 0 at 11.322 ns | +0.092 ns | +0.496 ns | R53 tile, R51 top |
+| Hold at the fast corner, both modes | slack >= 0 | +0.018 ns | +0.068 ns | R53 tile, R51 top |
+| Scan shift at 25 MHz | slack >= 0 | setup +1.036 ns, hold +0.018 ns | not kept | R53 tile |
+| Scan chains in simulation | every chain shifts | 8 of 8 | 9 of 9 | R51 |
+| Slew, load and fanout | no pin over the Liberty limits | none | 5 pins in R51's first sign-off; none after the fourth ECO stage (partial sign-off) | R53 tile, R51 top |
+| Utilization | tile 58%, top 52% | 57.6% placed, 66.0% at sign-off | 22.1% placed, 27.3% at sign-off | R53 tile (placed: R51), R51 top |
+| Die area (goal) | tile <= 480,000 um2, top <= 5,885,000 um2 | 470,880 um2 | 6,825,085 um2 | R53 tile, R51 top |
+| Outline | about 5:1 | 470.88 x 1,000 um | 6,029.76 x 1,131.90 um, 5.3:1 | R53, R51 |
+| Channels between tiles | at most 20 um |  | 10.08 um, no cells | R51 layout checks |
+| Core clock skew and insertion, flat | 0.8 ns, 4.6 ns | 0.416 ns in the tile | flat 0.619 ns at slow, 0.334 ns at fast; insertion at most 3.644 ns | R53 tile, R51 flat timing |
+| Flat setup and hold, six tiles in place | slack >= 0 |  | setup +0.101 ns, hold +0.036 ns | R51 flat timing |
+| Clock slew | 150 ps at the typical corner | 87.9 ps | 53.9 ps | R53 tile, R51 top |
+| Static IR drop | 3% for both levels | 0.051% | 0.433%; 0.480% summed | R53 tile, R51 |
+| Power, typical corner | (reported) | 13.23 mW | 142.05 mW over the four bands of `workload`, 111.2 mW in the RAMs | R53 tile, R51 top |
+| Antennas | none over the ratio | none; none in the strict deck | none; 100 gate polygons over 220 in the strict deck (run by hand) | R53 tile, R51 top |
+| DRC and LVS | no violation | clean, extra rules included | LVS clean; DRC of the fourth stage's result not reached (R51's first sign-off: clean) | R53 tile, R51 top |
+| Decision hop | at most 7 cycles | 5 |  | R53 tile bench |
+| Samples in to all decisions out | at most 48 cycles |  | 47 | R46 top bench; the bench passes in R51 |
+| Band | 1,536 cycles |  | 1,536 | R46 top bench; the bench passes in R51 |
+| Cells (estimate) | 16,000 a tile, 15,000 in the top, 111,000 in all | 15,059 at synthesis, 20,288 placed | 14,042 at synthesis, 24,013 placed | R53 tile, R51 top |
 
 ## Layout of the repository
 
@@ -116,20 +127,28 @@ pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 `make signoff` builds both levels from the RTL to GDS, runs `signoff` on each
 and then the project's own checks, whatever the sign-off verdicts; it fails if
-either part failed. At 8 threads (R43) the tile reaches its sign-off verdict
-in 42 minutes and the top its detailed route after 1 h 11 min. With the
-one-row pads over the turned RAMs the router takes 46 minutes (R45, at 6
-threads) and the three ECO passes about an hour (R46); the top's sign-off
-took 16 minutes in R46 and 26 in R45.
-Each stage is kept or redone by the content of its inputs. `make tile-gds` and `make slice-gds` stop at the GDS of one level.
-At the top, three ECO passes (flow/eco.tcl, `make slice-eco`, `make
+either part failed. Each stage is kept or redone by the content of its
+inputs. `make tile-gds` and `make slice-gds` stop at the GDS of one level.
+
+The tile puts an antenna diode beside each of its west and east input pins
+before its global route (flow/vrx_tile/port_diodes.tcl), and makes one ECO
+pass on its routed database (flow/eco.tcl with flow/vrx_tile/eco.cfg,
+`make tile-eco`). At the top, three ECO passes (`make slice-eco`, `make
 slice-eco2`, `make slice-eco3`) repair timing, slew and load on the
 extracted routes, split long nets with a pin over a limit, move clock leaf
 buffers that stand far from their registers, and route the changed nets
-again; the second and third also add antenna diodes in bounded rounds. `make handoff`
-writes the views for chip integration from the final databases and the
-sign-off runs, and `make view-check` checks them (doc/integration.rst,
-section 12).
+again; the second and third also add antenna diodes in bounded rounds. A
+fourth stage (flow/eco_limits.tcl, `make slice-eco4`) clones drivers over
+the fanout limit and buffers nets still over the slew or capacitance limit.
+`make handoff` writes the views for chip integration from the final
+databases and the sign-off runs, and `make view-check` checks them
+(doc/integration.rst, section 12).
+
+At 8 threads (R53, beside another run until 03:57) the tile took 33 minutes
+to its detailed route and 29 more for its ECO pass; the top's detailed
+route took 63 minutes, its ECO passes 34, 51 and more than 63 minutes, and
+its sign-off had not been reached when this revision was cut. R51, alone on the machine, gives shorter times: 42 minutes
+for the top's detailed route and 36, 46 and 26 for its ECO passes.
 
 ## Test command
 
