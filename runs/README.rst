@@ -112,6 +112,8 @@ record of each run that decided something follows the table.
    R53  ecdefb3       vrx_slice   global route  0.00       0.00     -0.28     0            n/a        n/a          454 diodes; no detour
    R53  ecdefb3       vrx_slice   detail route  n/a        n/a      n/a       n/a          0          n/a          63 min beside R52
    R53  ecdefb3       vrx_slice   ECO           +0.400     0.00     +0.057    n/a          0          n/a          First pass, extracted after; 80 antenna nets
+   R53  ecdefb3       vrx_slice   ECO           +0.400     0.00     +0.079    n/a          0          n/a          Second pass, extracted after; 10 antenna nets
+   R53  ecdefb3       vrx_slice   ECO limits    n/a        n/a      n/a       n/a          25         n/a          4 cloned, 7 buffered; stopped in route
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records

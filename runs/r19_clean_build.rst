@@ -236,6 +236,7 @@ global route   00:54  no overflow; estimate: setup 0.00 ns, hold -0.28 ns; 454 d
 detail route   01:57  0 violations
 first ECO      02:31  713 nets routed again, 0 violations, 80 antenna nets
 second ECO     03:22  126 diodes, 105 nets, 0 violations, 10 antenna nets
+third ECO      04:52  34 diodes and 34 nets, then 1 and 1; 0 violations, 0 antenna nets
 =============  =====  ============================================================
 
 The long net of R51 and R52 was not detoured here: the first ECO pass read
@@ -243,5 +244,26 @@ setup -0.6953 ns on 2 endpoints and hold -0.0780 ns on 15 on the
 extraction, and +0.3974 ns and +0.0800 ns after its repair, which moved the
 six ``rdata_clk`` leaves 556.2 to 953.7 um.
 
-The third ECO pass (34 diodes, 34 nets) was still in its detailed route
-when this record was written.
+The third pass read setup +0.4003 ns and hold +0.0793 ns on the
+extraction of the second pass's result; its first detailed route took
+86 minutes and 25 passes to end clean, the second, for one net, 3 minutes.
+The fourth stage began at 04:52:
+
+.. code-block:: text
+
+   eco_limits: 4 drivers over the fanout limit
+   eco_limits: clkbuf_0_u_host.u_regs.access_clk/X drove 16 loads (limit 8), now 2 drivers of at most 8
+   eco_limits: place9195/X drove 12 loads (limit 8), now 2 drivers of at most 6
+   eco_limits: place9203/X drove 12 loads (limit 8), now 2 drivers of at most 6
+   eco_limits: fanout13988/X drove 9 loads (limit 8), now 2 drivers of at most 5
+   eco_limits: 7 nets with a pin over the slew or capacitance limit
+   eco_limits: round 1, 26 nets to route again
+
+Legalising the eleven new cells moved one of them 94.3 um. The detailed
+route of the 26 nets stood at 25 violations after six passes (17 shorts on
+Metal5, 5 shorts and 3 spacing misses on Metal2) at 05:08, when R53 was
+stopped with the session: R53 has no sign-off of the top. Its stages
+through the third ECO pass are kept in its build folder by their content
+stamps. The Metal5 shorts point to a new cell legalised under the RAM strip,
+where Metal5 is the only east-west layer; where the 94.3 um move put its
+cell, and whether the router clears the shorts, was not read.

@@ -34,8 +34,10 @@ after ecdefb3 change only documents, records and the pending list.
   Setup +0.092 ns, hold +0.018 ns; 652 link diodes and one ECO pass since
   R43. `signoff run --release` has not been run on R53's tile; on R51's
   tile (commit b3da237, no diodes) it gave SIGNOFF PASS 28.
-- **`vrx_slice`**: not yet signed off at this revision. R53's top was in its third ECO
-  pass when this revision was cut. The top's latest sign-off figures come
+- **`vrx_slice`**: not yet signed off at this revision. R53's top passed its
+  three ECO passes with no router violation and no antenna net, and was in
+  the detailed route of its fourth ECO stage (25 violations after six
+  passes) when this revision was cut. The top's latest sign-off figures come
   from R51 (commit b3da237, a clean build on another machine, lost with it):
   `SIGNOFF FAIL vrx_slice: 27 passed; failed: electrical, record; open:
   goals`, with bench, coverage, mutants, gatesim and clocks passing for the
@@ -51,7 +53,7 @@ The top's open items (signoff/pending gives each with its run and commit):
 | --- | --- | --- | --- |
 | Die area (goal) | 6,825,085 um2 against at most 5,885,000 um2 | R51 | The channels were widened until the top routed; three floorplans at 5,883,018 um2 (R35 to R37, runs/r13_floorplan.rst) overflowed the global route. At their demand the four RAM channels need about 65 um more width than the goal leaves, so the goal needs less traffic between the south channel and the RAM channels, not another division of the same width |
 | Utilization | 22.1% placed, 27.3% at sign-off, against 52% | R51 | The same outline |
-| Sign-off of the top at this revision | R51: electrical failed on 5 pins, mended by the fourth ECO stage in its partial second sign-off | R51, R53 | R53's top had not finished; drc, goals and record of the fourth stage's result were not reached in R51 |
+| Sign-off of the top at this revision | R51: electrical failed on 5 pins, mended by the fourth ECO stage in its partial second sign-off | R51, R53 | R53's top stopped in the fourth stage's detailed route (17 Metal5 shorts among 25 violations); drc, goals and record of the fourth stage's result were not reached in R51 |
 
 Weaknesses that sign-off does not judge, found by the runs named:
 
@@ -146,8 +148,8 @@ databases and the sign-off runs, and `make view-check` checks them
 
 At 8 threads (R53, beside another run until 03:57) the tile took 33 minutes
 to its detailed route and 29 more for its ECO pass; the top's detailed
-route took 63 minutes, its ECO passes 34, 51 and more than 63 minutes, and
-its sign-off had not been reached when this revision was cut. R51, alone on the machine, gives shorter times: 42 minutes
+route took 63 minutes, its ECO passes 34, 51 and 90 minutes; its sign-off had not been reached
+when this revision was cut. R51, alone on the machine, gives shorter times: 42 minutes
 for the top's detailed route and 36, 46 and 26 for its ECO passes.
 
 ## Test command
