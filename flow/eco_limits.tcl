@@ -9,7 +9,8 @@
 # - a driver over its fanout limit is cloned beside itself, and its loads are
 #   shared out in order of height, so that every copy stays on the same level
 #   of its tree (no clock level is added);
-# - a net with a pin over the slew or capacitance limit gets one buffer
+# - a net with a pin over the slew or capacitance limit less a margin
+#   (ECO_LIMIT_MARGIN, percent of the limit) gets one buffer
 #   (ECO_LIMIT_BUFFER) at its driver, which then drives all of its loads
 #   (insert_buffer appends a number to the names it is given).
 # The new cells are legalised with every other cell locked, the changed nets
@@ -50,22 +51,48 @@ foreach inst [$block getInsts] {
     dict set old_cells [$inst getName] 1
 }
 
-# Each line of a violator report names a pin, its limit and its value, and
-# ends in (VIOLATED); slew and capacitance lines give the slack as well.
-proc violators {option} {
-    sta::redirect_string_begin
-    report_check_types $option -violators
-    set text [sta::redirect_string_end]
-    set found {}
-    foreach line [split $text "\n"] {
-        if {![string match "*(VIOLATED)" $line]} continue
-        set fields [regexp -inline -all {\S+} $line]
-        if {[llength $fields] < 4 || [llength $fields] > 5 || ![string is double [lindex $fields 1]] || ![string is double [lindex $fields 2]]} {
-            error "eco_limits: cannot read the violator line: $line"
+# A check listing runs from the worst pin on, and each line names a pin, its
+# limit, its value and (for slew and capacitance) its slack, and ends in
+# (VIOLATED) or (MET). It is read with -max_count rather than -violators,
+# since -violators left out a pin 0.9 fF over its limit in R53 (_24285_/Q,
+# 300.9 fF against 300 fF), which sign-off then failed. A pin is a miss when
+# its value exceeds its limit less the margin, in percent of the limit. The
+# listing is lengthened until it holds every pin or its last slack clears the
+# margin at the largest limit listed, so that no pin within the margin is
+# left out.
+proc limit_misses {option margin} {
+    for {set count 500} {$count <= 512000} {set count [expr {$count * 4}]} {
+        sta::redirect_string_begin
+        report_check_types $option -max_count $count -digits 5
+        set text [sta::redirect_string_end]
+        set found {}
+        set rows 0
+        set widest 0.0
+        set last_slack ""
+        foreach line [split $text "\n"] {
+            if {![regexp {\((VIOLATED|MET)\)\s*$} $line]} continue
+            set fields [lrange [regexp -inline -all {\S+} $line] 0 end-1]
+            if {[llength $fields] < 3 || [llength $fields] > 4} {
+                error "eco_limits: cannot read the check line: $line"
+            }
+            foreach field [lrange $fields 1 end] {
+                if {![string is double -strict $field]} {
+                    error "eco_limits: cannot read the check line: $line"
+                }
+            }
+            lassign $fields pin limit value
+            incr rows
+            set widest [expr {max($widest, $limit)}]
+            set last_slack [expr {$limit - $value}]
+            if {$value > $limit * (1.0 - $margin / 100.0)} {
+                lappend found [list $pin $limit $value]
+            }
         }
-        lappend found [lrange $fields 0 2]
+        if {$rows < $count || ($last_slack > 0 && $last_slack > $widest * $margin / 100.0)} {
+            return $found
+        }
     }
-    return $found
+    error "eco_limits: the $option listing does not clear the margin in 512000 pins"
 }
 
 proc driver_iterm {pin_name} {
@@ -87,7 +114,8 @@ set touched {}
 # Slew and capacitance misses, read before any edit
 # -----------------------------------------------------------------------------
 set limit_nets {}
-foreach miss [concat [violators -max_slew] [violators -max_capacitance]] {
+set margin [setting ECO_LIMIT_MARGIN]
+foreach miss [concat [limit_misses -max_slew $margin] [limit_misses -max_capacitance $margin]] {
     set net [[driver_iterm [lindex $miss 0]] getNet]
     if {$net ne "NULL" && [$net getName] ni $limit_nets} {
         lappend limit_nets [$net getName]
@@ -97,7 +125,7 @@ foreach miss [concat [violators -max_slew] [violators -max_capacitance]] {
 # Fanout
 # -----------------------------------------------------------------------------
 global_route -start_incremental
-set fanout_misses [violators -max_fanout]
+set fanout_misses [limit_misses -max_fanout 0]
 puts "eco_limits: [llength $fanout_misses] drivers over the fanout limit"
 foreach miss $fanout_misses {
     lassign $miss pin_name limit fanout
