@@ -191,7 +191,7 @@ No test was added for them.
    =====  ==========================================================  ====================================================================
    Level  Mutant                                                      Why no port can see it
    =====  ==========================================================  ====================================================================
-   Top    14: ``u_feeder.cof_data[104]`` inverted on its hold path     The bit is wrong only while no frame is captured. It belongs to
+   Top    14: ``u_feeder.cof_data[104]`` inverted on its hold path    The bit is wrong only while no frame is captured. It belongs to
                                                                       mode 4's column, which tile 3 loads only in the six cycles after a
                                                                       tone's samples, when the register holds that tone's frames
    Top    104 (control): ``u_tile5.u_detect.weighted_valid`` not      The tile's reset synchronizer holds the reset over two edges, and
@@ -288,10 +288,17 @@ Case   Failing case                                                Severity  Fix
 =====  ==========================================================  ========  ===================================================  ====================================================
 RF-1   A link between neighbouring tiles is one net that neither   high      A diode beside each west and east input pin of the   The kit's antenna deck made strict as 'signoff
        tile's router sees whole; sign-off reads the tile as an               tile (flow/vrx_tile/port_diodes.tcl)                 help closing' gives it (section ihp-sg13g2), run by
-       abstract without antenna areas. In R51's top GDS the                                                                       hand on R53's top GDS, not yet run
-       strict antenna deck flagged 140 gate polygons on the
+       abstract without antenna areas. In R51's top GDS the                                                                       hand on R53's final top GDS (31 min): no link
+       strict antenna deck flagged 140 gate polygons on the                                                                       flagged; three other gates remain (RF-4)
        links, 100 over the ratio of 220 (worst 368.1)
 RF-2   The global router may detour a short net far from its       medium    The first ECO pass splits the net at its driver      R51 and R52 (runs/r19_clean_build.rst); not
        pins: one net with its loads within 400 um of the driver              on the extraction                                    detected before the detailed route
        was routed out to 3,022 um (R51), 11.5 ns of setup
+RF-3   The fourth ECO stage read ``report_check_types              high      Read the listings with ``-max_count`` from the       R53's second top sign-off: electrical 19 of 19,
+       -violators``, which left out ``_24285_/Q`` at 300.9 fF                worst pin on, and buffer every net with a pin        worst load 284.9 fF of 300 (runs/r19_clean_build.rst)
+       against 300 fF; sign-off failed it at 301.2 fF (R53)                  within 5% of its limit (commit 2c28679)
+RF-4   A gate inside ``err_ram0`` behind ``A_BIST_ADDR[5]``,       low       Not fixed. A diode beside the RAM pin on the tie     The strict deck on R53's final top GDS flags it;
+       which a tie cell 14 um away holds low, reads an antenna               net would clear it                                   sign-off and the kit's own deck pass it
+       ratio of 252.3 in the strict deck, against the 220 that
+       may stand; two top gates read 201.3 and 200.2
 =====  ==========================================================  ========  ===================================================  ====================================================

@@ -260,15 +260,15 @@ Over the south RAMs                     Metal5 macro grid over the RAMs' Metal4 
 11 Figures of the current build
 ===============================
 
-The table gives the figures that will change with the implementation. The
-top's come from run R46 (runs/r18_sixth_pass.rst) at commit aff83d8, whose
-build through the detailed route is R45's (commit 0fdd76f, the same flow
-files); the tile's from R43 (commit 2da7527, runs/r17_fifth_pass.rst). The
-views of section 12 were written from these runs. R46's top is not signed
-off: its open items are listed in the README and in signoff/pending.
+The table gives the figures that will change with the implementation. Both
+levels' figures come from run R53 (runs/r19_clean_build.rst), whose stages
+were last made from the flow files of commit 2c28679. The views of section
+12 were written from this run. The tile is signed off. The top's sign-off
+is open on its die-area goal alone, which is listed in the README and in
+signoff/pending.
 
 ==========================================  ============================================  ==============================
-Figure                                      R46 (top), R43 (tile)                         Source
+Figure                                      R53 (both levels)                             Source
 ==========================================  ============================================  ==============================
 Outline                                     6,029.76 x 1,131.90 um (6.825 mm2)            Sign-off of the top
 Core                                        6,020.16 x 1,122.66 um                        Sign-off of the top
@@ -277,19 +277,18 @@ West pins, first and last                   ``rx_valid`` at y = 388.92 um,      
 East pins, first and last                   ``dec_valid`` at y = 509.04 um,               Pin view of the floorplan
                                             ``scan_out[7]`` at y = 622.44 um
 TopMetal1 supply straps                     75 of ``VDD``, 74 of ``VSS``                  Sign-off of the top (IR drop)
-Mean clock arrival, slow / fast             ``core_clk`` 3.083 / 1.355 ns,                Sign-off of the top
-                                            ``ahb_clk`` 1.392 / 0.543 ns
-Core clock insertion, skew (flat)           At most 3.650 ns, skew 0.661 ns slow          scripts/flat_timing
-                                            (limit 0.8 ns), 0.365 ns fast
-Setup slack, ``func`` slow                  +0.329 ns (recovery +0.233 ns)                Sign-off of the top
-Hold slack, fast                            +0.064 ns in both modes                       Sign-off of the top
-Setup slack, ``shift`` slow                 +17.529 ns                                    Sign-off of the top
-Clock slew, typical                         193.32 ps on 4 pins of one leaf (limit        Sign-off of the top
-                                            150 ps, open)
-Static IR drop, top                         0.263% (VDD), 0.124% (VSS)                    Sign-off of the top
+Mean clock arrival, slow / fast             ``core_clk`` 3.164 / 1.387 ns,                Sign-off of the top
+                                            ``ahb_clk`` 1.160 / 0.475 ns
+Core clock insertion, skew (flat)           At most 3.757 ns, skew 0.727 ns slow          scripts/flat_timing
+                                            (limit 0.8 ns), 0.329 ns fast
+Setup slack, ``func`` slow                  +0.888 ns (recovery +0.353 ns)                Sign-off of the top
+Hold slack, fast                            +0.0009 ns in both modes                      Sign-off of the top
+Setup slack, ``shift`` slow                 +16.576 ns                                    Sign-off of the top
+Clock slew, typical                         92.2 ps (limit 150 ps)                        Sign-off of the top
+Static IR drop, top                         0.306% (VDD), 0.099% (VSS)                    Sign-off of the top
 Static IR drop, tile                        0.047% (VDD), 0.051% (VSS)                    Sign-off of the tile
-Static IR drop, both levels                 0.310% (VDD), 0.175% (VSS), limit 3%          scripts/ir_total.py
-Power, typical corner                       141.8 mW over the four bands of               Sign-off of the top
+Static IR drop, both levels                 0.353% (VDD), 0.150% (VSS), limit 3%          scripts/ir_total.py
+Power, typical corner                       142.0 mW over the four bands of               Sign-off of the top
                                             ``workload``, 111.2 mW of it in the RAMs
 ==========================================  ============================================  ==============================
 

@@ -113,7 +113,13 @@ record of each run that decided something follows the table.
    R53  ecdefb3       vrx_slice   detail route  n/a        n/a      n/a       n/a          0          n/a          63 min beside R52
    R53  ecdefb3       vrx_slice   ECO           +0.400     0.00     +0.057    n/a          0          n/a          First pass, extracted after; 80 antenna nets
    R53  ecdefb3       vrx_slice   ECO           +0.400     0.00     +0.079    n/a          0          n/a          Second pass, extracted after; 10 antenna nets
-   R53  ecdefb3       vrx_slice   ECO limits    n/a        n/a      n/a       n/a          25         n/a          4 cloned, 7 buffered; stopped in route
+   R53  ecdefb3       vrx_slice   ECO           n/a        n/a      n/a       n/a          0          n/a          Third pass: 35 diodes; 0 antenna nets
+   R53  ecdefb3       vrx_slice   ECO limits    n/a        n/a      n/a       n/a          0          n/a          4 cloned, 7 buffered; 0 after 7 passes
+   R53  ecdefb3       vrx_slice   sign-off      +0.353     0.00     +0.006    n/a          0          444,947 um2  Fails electrical: 1 pin at 301.2 fF
+   R53  2c28679       vrx_slice   ECO limits    n/a        n/a      n/a       n/a          0          n/a          Margin 5%: 4 cloned, 11 buffered
+   R53  2c28679       vrx_slice   sign-off      +0.353     0.00     +0.001    n/a          0          445,052 um2  OPEN: die-area goal alone
+   R53  2c28679       flat        flat timing   +0.092     0.00     +0.001    n/a          n/a        n/a          Skew 0.727 ns slow; PASS
+   R54  361f371       vrx_tile    sign-off      +0.092     0.00     +0.018    0            0          300,555 um2  make signoff, fresh clone; PASS
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
@@ -137,4 +143,4 @@ Records
 - r16_fourth_pass.rst: the fourth full pass (R31) with the ECO stage in make, and the trials on its route (R38 to R42)
 - r17_fifth_pass.rst: the fifth full pass (R43), the run of release 1.0, to its sign-off
 - r18_sixth_pass.rst: a third ECO pass (R44), and the one-row-pad grid over the turned RAMs with long nets split in the ECO stage (R45)
-- r19_clean_build.rst: clean builds (R49 to R52), the stage for limit misses after the ECO passes, and the tile's link diodes with its ECO pass (R53)
+- r19_clean_build.rst: clean builds (R49 to R52, R54), the stage for limit misses after the ECO passes, the tile's link diodes with its ECO pass, and the top's sign-off with the stage's margin (R53)
