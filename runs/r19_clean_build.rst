@@ -387,6 +387,8 @@ channels, no cell) and the link check (652 links a tile pair on straight
 Metal3) passed. ``make pictures PICTURE_STAGE=6_final`` wrote
 doc/img/vrx_slice.png, and ``make view-check`` passed on the hand-off
 views (sources.txt: SIGNOFF PASS for the tile and SIGNOFF OPEN for the top).
+``signoff run signoff/vrx_tile.toml --release -j 4`` on the tile of this
+build gave ``SIGNOFF PASS vrx_tile: 28 passed``.
 
 The strict antenna deck on R53's top
 ------------------------------------

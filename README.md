@@ -36,8 +36,8 @@ when this revision was cut, with R53's figures (see Open items).
 
 - **`vrx_tile` is signed off**: SIGNOFF PASS with all 28 checks in R53 (and
   again in R54). Setup +0.092 ns, hold +0.018 ns, with 652 link diodes and
-  one ECO pass since R43. `signoff run --release` has not been run on R53's
-  tile. On R51's tile (commit b3da237, no diodes) it gave SIGNOFF PASS 28.
+  one ECO pass since R43. `signoff run --release -j 4` on R53's tile also
+  gave SIGNOFF PASS 28.
 - **`vrx_slice`**: `SIGNOFF OPEN vrx_slice (not signed off): 29 passed;
   open: goals` in R53. Every check passed except the die-area goal, which is
   on the pending list. Setup +0.353 ns, hold +0.0009 ns, 0 router
