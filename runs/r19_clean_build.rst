@@ -365,8 +365,20 @@ wire, 142.02 mW (111.22 mW in the RAMs). The record run
 
 The hold slack at the fast corner fell from +0.005815 ns in the first
 sign-off to +0.000921 ns, on another scan data input. The stage repairs no
-hold, and its new buffers and routes moved the clock and data arrivals by a
-few picoseconds.
+hold. The path launches at ``_21631_`` on the ``clk_west0`` tree (clock at
+1.288 ns) and is captured at ``_23949_`` behind the AHB register clock gate
+(clock at 1.661 ns). The capturing tree is the one whose 16-load root the
+stage cloned, and its next level now takes 0.172 ns:
+
+.. code-block:: text
+
+        8  228.1522    0.0304    0.1028    1.4332 ^ clkbuf_0_u_host.u_regs.access_clk/X (sg13g2_buf_16)
+        2   45.0666    0.0233    0.1724    1.6056 ^ clkbuf_4_0_0_u_host.u_regs.access_clk/X (sg13g2_buf_16)
+        5   32.7886    0.0154    0.0527    1.6583 ^ clkbuf_5_0__f_u_host.u_regs.access_clk/X (sg13g2_buf_16)
+                       0.0157    0.0029    1.6612 ^ _23949_/CLK (sg13g2_sdfrbpq_1)
+
+A hold repair on the stage's own result, or a delay cell on this scan
+input, would restore the margin. Neither was made, since the path passes.
 
 The own checks passed, except the top's utilization, which is on the
 pending list (22.1% placed, 27.6% at sign-off, 445,052 um2 of 24,134 cells
