@@ -63,8 +63,10 @@ The top's open items (signoff/pending gives each with its run and commit):
   R53's figures. Its top had not been signed off when this revision was cut.
 - The top's hold slack is +0.0009 ns at the fast corner in both modes
   (`_21631_/Q` to `_23949_/SCD`, a scan data input). Before the fourth
-  stage's fix it was +0.0058 ns on another scan input. It passes, but only
-  by a hair. The fourth stage repairs no hold.
+  stage's fix it was +0.0058 ns on another scan input. The capturing
+  register hangs on the AHB register clock tree, whose root the fourth
+  stage cloned, and that stage repairs no hold. The path passes with less
+  than 1 ps to spare.
 
 Weaknesses that sign-off does not judge, found by the runs named:
 
