@@ -445,3 +445,18 @@ R53's figures to the last digit:
 .. code-block:: text
 
    SIGNOFF PASS vrx_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+
+Its top then repeated R53 at every figure read:
+
+=============  =====  =====================================================================
+Stage          Ended  Result, equal to R53's
+=============  =====  =====================================================================
+global route   07:20
+detail route   08:31  22 passes, 3,486,844 um of wire
+first ECO      09:08  extracted -0.6953 ns and -0.0780 ns; after repair +0.3974 and +0.0800
+second ECO     09:52  extracted +0.4004 ns and +0.0568 ns; 126 diodes, 0 violations
+third ECO      n/a    extracted +0.4003 ns and +0.0793 ns; still routing when R54 stopped
+=============  =====  =====================================================================
+
+R54 was stopped in its third ECO pass, before the fourth stage and the
+top's sign-off. Its stages are kept by their content stamps.
