@@ -121,7 +121,7 @@ record of each run that decided something follows the table.
    R53  2c28679       flat        flat timing   +0.092     0.00     +0.001    n/a          n/a        n/a          Skew 0.727 ns slow; PASS
    R54  361f371       vrx_tile    sign-off      +0.092     0.00     +0.018    0            0          300,555 um2  make signoff, fresh clone; PASS
    R54  2c28679       vrx_slice   ECO           +0.400     0.00     +0.057    n/a          0          n/a          First pass, extracted after; as R53
-   R54  2c28679       vrx_slice   ECO           n/a        n/a      n/a       n/a          n/a        n/a          Third pass; stopped in its route
+   R54  2c28679       vrx_slice   ECO           n/a        n/a      n/a       n/a          0          n/a          Third pass as R53; stopped after it
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records

@@ -455,8 +455,9 @@ global route   07:20
 detail route   08:31  22 passes, 3,486,844 um of wire
 first ECO      09:08  extracted -0.6953 ns and -0.0780 ns; after repair +0.3974 and +0.0800
 second ECO     09:52  extracted +0.4004 ns and +0.0568 ns; 126 diodes, 0 violations
-third ECO      n/a    extracted +0.4003 ns and +0.0793 ns; still routing when R54 stopped
+third ECO      11:09  extracted +0.4003 ns and +0.0793 ns; 34 diodes, then 1; 0 violations
 =============  =====  =====================================================================
 
-R54 was stopped in its third ECO pass, before the fourth stage and the
-top's sign-off. Its stages are kept by their content stamps.
+R54 was stopped at 11:10, as its fourth stage began, so its top has no
+sign-off. Its stages through the third ECO pass are kept by their content
+stamps.

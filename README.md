@@ -32,8 +32,8 @@ NUM_CORES=8 signoff` was run again in the same folder. The content stamps
 kept the stages whose inputs were unchanged, so every stage of R53 was last
 made from the flow files of commit 2c28679. R53 was not one `make signoff`
 from an empty folder. R54, a clean clone run that way, repeated R53's
-figures at every stage that it finished, the tile's sign-off and the top's
-first two ECO passes among them (see Open items).
+figures at every stage that it finished, through the tile's sign-off and
+the top's third ECO pass (see Open items).
 
 - **`vrx_tile` is signed off**: SIGNOFF PASS with all 28 checks in R53 (and
   again in R54). Setup +0.092 ns, hold +0.018 ns, with 652 link diodes and
@@ -61,8 +61,8 @@ The top's open items (signoff/pending gives each with its run and commit):
   seen to the end. R54 is that run: a fresh clone at 361f371, with commit
   2c28679 pulled before its top reached the fourth ECO stage (the commits
   between them change no input of the earlier stages). Its tile passed with
-  R53's figures, and its top repeated R53 through the second ECO pass. It
-  was stopped in the third pass, so its top has no sign-off.
+  R53's figures, and its top repeated R53 through the third ECO pass. It
+  was stopped as its fourth stage began, so its top has no sign-off.
 - The top's hold slack is +0.0009 ns at the fast corner in both modes
   (`_21631_/Q` to `_23949_/SCD`, a scan data input). Before the fourth
   stage's fix it was +0.0058 ns on another scan input. The capturing
