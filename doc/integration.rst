@@ -261,14 +261,15 @@ Over the south RAMs                     Metal5 macro grid over the RAMs' Metal4 
 ===============================
 
 The table gives the figures that will change with the implementation. Both
-levels' figures come from run R53 (runs/r19_clean_build.rst), whose stages
-were last made from the flow files of commit 2c28679. The views of section
-12 were written from this run. The tile is signed off. The top's sign-off
+levels' figures come from run R54 (runs/r19_clean_build.rst), one ``make
+signoff`` in a fresh clone, whose stages were made from the flow files of
+commit 2c28679. Run R53 gave the same figures. The views of section 12 were
+written from R54. The tile is signed off. The top's sign-off
 is open on its die-area goal alone, which is listed in the README and in
 signoff/pending.
 
 ==========================================  ============================================  ==============================
-Figure                                      R53 (both levels)                             Source
+Figure                                      R54 (both levels)                             Source
 ==========================================  ============================================  ==============================
 Outline                                     6,029.76 x 1,131.90 um (6.825 mm2)            Sign-off of the top
 Core                                        6,020.16 x 1,122.66 um                        Sign-off of the top

@@ -642,7 +642,7 @@ in the top. The tile's outline is set for 58% at placement. The top's free
 core is set by the RAM strip and the tile row rather than by its own logic,
 so its utilization follows from the cells that it holds. The routable
 outline of section 13.2 leaves the top at 22.1% after placement (356,384 um2
-of cells in 1.61 mm2 of free core, run R53) and 27.6% at sign-off. The
+of cells in 1.61 mm2 of free core, runs R53 and R54) and 27.6% at sign-off. The
 outlines of section 13.3 place it at 51.3 to 51.8% but do not route.
 
 14 Timing budgets

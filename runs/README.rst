@@ -122,6 +122,9 @@ record of each run that decided something follows the table.
    R54  361f371       vrx_tile    sign-off      +0.092     0.00     +0.018    0            0          300,555 um2  make signoff, fresh clone; PASS
    R54  2c28679       vrx_slice   ECO           +0.400     0.00     +0.057    n/a          0          n/a          First pass, extracted after; as R53
    R54  2c28679       vrx_slice   ECO           n/a        n/a      n/a       n/a          0          n/a          Third pass as R53; stopped after it
+   R54  2c28679       vrx_slice   ECO limits    n/a        n/a      n/a       n/a          0          n/a          Same make resumed; 4 cloned, 11 buffered
+   R54  2c28679       vrx_slice   sign-off      +0.353     0.00     +0.001    n/a          0          445,052 um2  OPEN: die-area goal alone; as R53
+   R54  2c28679       flat        flat timing   +0.092     0.00     +0.001    n/a          n/a        n/a          Skew 0.727 ns slow; PASS
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records

@@ -458,6 +458,36 @@ second ECO     09:52  extracted +0.4004 ns and +0.0568 ns; 126 diodes, 0 violati
 third ECO      11:09  extracted +0.4003 ns and +0.0793 ns; 34 diodes, then 1; 0 violations
 =============  =====  =====================================================================
 
-R54 was stopped at 11:10, as its fourth stage began, so its top has no
-sign-off. Its stages through the third ECO pass are kept by their content
-stamps.
+R54 was stopped at 11:10, as its fourth stage began. Its stages through
+the third ECO pass were kept by their content stamps, and at 11:24 the same
+``make -k -j2 NUM_CORES=8 signoff`` was started again in the clone, with
+only documents pulled since 2c28679. Make kept every finished stage
+(``inputs unchanged, kept``) and went on from the fourth stage:
+
+=============  =====  =====================================================================
+Stage          Ended  Result, equal to R53's
+=============  =====  =====================================================================
+fourth stage   11:50  4 drivers cloned, 11 nets buffered, 34 nets routed again, 0 violations
+final, GDS     11:51
+tile sign-off  11:30  PASS, 28 checks
+top sign-off   12:13  OPEN, goals alone (the die area)
+own checks     12:31  all pass except the top's utilization (22.1% placed)
+=============  =====  =====================================================================
+
+.. code-block:: text
+
+   SIGNOFF OPEN vrx_slice (not signed off): 29 passed; open: goals; not applicable: lock, frozen, rebuilt, faults
+   FAIL  placed utilization 22.1% (356,384 um2 of 19346 standard cells in 1,612,537 um2 of free core), target 52 +- 2
+
+   Mode   Corner  Setup WNS  Setup TNS   Hold WNS   Hold TNS     Min     Max    Skew   Sinks
+   func   slow        0.092      0.000      0.119      0.000   2.708   3.757   0.727   12088
+   func   fast        1.518      0.000      0.001      0.000   1.191   1.662   0.329   12088
+
+All 96 figures in the top's sign-off report equal R53's except the
+simulation's run time. The final DEF files and netlists of both levels are
+byte for byte the same as R53's. The top's GDS files differ only in the
+dates of their library and cell headers (one BGNLIB and 490 BGNSTR
+records, compared record by record). The record run
+(``signoff run ... --record``) on R54 wrote the same runs/signoff.csv as
+R53's, ``make handoff view-check`` passed (``view check: 0 failed``), and
+the picture doc/img/vrx_slice.png was made again from R54's 6_final.

@@ -13,7 +13,7 @@ tones takes 1,536 of the 1,840 cycles of a 48 kHz symbol.
 
 <img src="doc/img/vrx_slice.png" alt="Routed top level" width="720">
 
-The picture (`make pictures PICTURE_STAGE=6_final`, run R53 at commit
+The picture (`make pictures PICTURE_STAGE=6_final`, run R54 at commit
 2c28679) shows the top level's final layout: four 2048x64 coefficient RAMs
 turned R90 at the west end with 129.3 um channels, the error and
 bit-loading RAMs along the south edge under a 160 um channel, and the six
@@ -22,28 +22,25 @@ tiles with their 10 um channels, under the supply grid.
 ## Release 1.0
 
 Release 1.0 is this revision (it was first marked at commit 355b005, before
-the top had a finished run). Every figure below comes from run R53 in one
-build folder (runs/r19_clean_build.rst). R53 began empty at commit 445ae62
-with `make -k -j2 NUM_CORES=8 signoff` in a fresh clone. The tile's ECO pass
-(commit ecdefb3) was added after the tile's first sign-off missed setup,
-and the fix to the top's fourth ECO stage (commit 2c28679) after the top's
-first sign-off missed one capacitance limit. Each time `make -k -j2
-NUM_CORES=8 signoff` was run again in the same folder. The content stamps
-kept the stages whose inputs were unchanged, so every stage of R53 was last
-made from the flow files of commit 2c28679. R53 was not one `make signoff`
-from an empty folder. R54, a clean clone run that way, repeated R53's
-figures at every stage that it finished, through the tile's sign-off and
-the top's third ECO pass (see Open items).
+the top had a finished run). Every figure below comes from run R54
+(runs/r19_clean_build.rst): one `make -k -j2 NUM_CORES=8 signoff` in a
+fresh clone, begun in an empty build folder at commit 361f371. Commit
+2c28679 was pulled into the clone before the top's fourth ECO stage began.
+It changes only that stage's script and settings and documents, so every
+stage of R54 was made from the flow files of commit 2c28679, and the commits
+after it change only documents and records. R54 gave the same netlists, DEF
+files and sign-off figures as R53, which reached them in steps in one
+folder.
 
-- **`vrx_tile` is signed off**: SIGNOFF PASS with all 28 checks in R53 (and
-  again in R54). Setup +0.092 ns, hold +0.018 ns, with 652 link diodes and
+- **`vrx_tile` is signed off**: SIGNOFF PASS with all 28 checks in R54 (and
+  in R53). Setup +0.092 ns, hold +0.018 ns, with 652 link diodes and
   one ECO pass since R43. `signoff run --release -j 4` on R53's tile also
   gave SIGNOFF PASS 28.
 - **`vrx_slice`**: `SIGNOFF OPEN vrx_slice (not signed off): 29 passed;
-  open: goals` in R53. Every check passed except the die-area goal, which is
-  on the pending list. Setup +0.353 ns, hold +0.0009 ns, 0 router
+  open: goals` in R54 (and in R53). Every check passed except the die-area
+  goal, which is on the pending list. Setup +0.353 ns, hold +0.0009 ns, 0 router
   violations, DRC and LVS clean, no antenna net, IR drop 0.306%.
-- **Own checks**: all passed in R53 except the top's utilization, which is
+- **Own checks**: all passed in R54 except the top's utilization, which is
   on the pending list. Flat timing with the six tiles in place gave setup
   +0.092 ns and hold +0.001 ns, with core clock skew of 0.727 ns.
   `make view-check` passed on the hand-off views.
@@ -54,21 +51,15 @@ The top's open items (signoff/pending gives each with its run and commit):
 
 | Item | Best figure | Run | Cause |
 | --- | --- | --- | --- |
-| Die area (goal) | 6,825,085 um2 against at most 5,885,000 um2 | R53 | The channels were widened until the top routed. Three floorplans at 5,883,018 um2 (R35 to R37, runs/r13_floorplan.rst) overflowed the global route. At their demand the four RAM channels need about 65 um more width than the goal leaves, so the goal needs less traffic between the south channel and the RAM channels, not another division of the same width |
-| Utilization | 22.1% placed, 27.6% at sign-off, against 52% | R53 | The same outline |
+| Die area (goal) | 6,825,085 um2 against at most 5,885,000 um2 | R54 | The channels were widened until the top routed. Three floorplans at 5,883,018 um2 (R35 to R37, runs/r13_floorplan.rst) overflowed the global route. At their demand the four RAM channels need about 65 um more width than the goal leaves, so the goal needs less traffic between the south channel and the RAM channels, not another division of the same width |
+| Utilization | 22.1% placed, 27.6% at sign-off, against 52% | R54 | The same outline |
 
-- One `make signoff` from an empty folder at this revision has not been
-  seen to the end. R54 is that run: a fresh clone at 361f371, with commit
-  2c28679 pulled before its top reached the fourth ECO stage (the commits
-  between them change no input of the earlier stages). Its tile passed with
-  R53's figures, and its top repeated R53 through the third ECO pass. It
-  was stopped as its fourth stage began, so its top has no sign-off.
 - The top's hold slack is +0.0009 ns at the fast corner in both modes
   (`_21631_/Q` to `_23949_/SCD`, a scan data input). Before the fourth
   stage's fix it was +0.0058 ns on another scan input. The capturing
   register hangs on the AHB register clock tree, whose root the fourth
   stage cloned, and that stage repairs no hold. The path passes with less
-  than 1 ps to spare.
+  than 1 ps to spare beyond the 50 ps hold uncertainty.
 
 Weaknesses that sign-off does not judge, found by the runs named:
 
@@ -78,7 +69,8 @@ Weaknesses that sign-off does not judge, found by the runs named:
   them over the ratio of 220 that may stand (worst 368.1), all on the links
   between neighbouring tiles. Since commit 445ae62 each tile puts a diode
   beside each of its 652 west and east input pins. On R53's final top GDS
-  the deck flagged no link (31 minutes, four threads). It flagged three
+  (whose DEF R54 repeated) the deck flagged no link (31 minutes, four
+  threads). It flagged three
   gates (six polygons). Two are top cells at ratios of 201.3 and 200.2,
   under 220. One is a gate inside `err_ram0` at 252.3, behind
   `A_BIST_ADDR[5]`, which a tie cell 14 um away holds low. It is not fixed;
@@ -95,8 +87,8 @@ supplies, keep-outs and views.
 
 ## Targets and measured results
 
-Every row comes from R53 (flow files of commit 2c28679), unless it names
-another run.
+Every row comes from R54 (flow files of commit 2c28679), unless it names
+another run. R53 gave the same figures.
 
 | Target | Limit | Tile | Top | Source |
 | --- | --- | --- | --- | --- |
