@@ -98,9 +98,13 @@ print(f"{snap_pads(block, cfg.text('COF_RAM'))} via stacks over the coefficient 
 ram_masters = {cfg.text(name) for name in ("COF_RAM", "ERR_RAM", "BITS_RAM")}
 row_halo = plan.dbu(cfg.number("ROW_HALO"))
 occupied = []
+occupied_rows = {}
 
 
 def free(box):
+    row = row_of(box[1])
+    if row == row_of(box[3] - 1):
+        return all(box[2] <= other[0] or box[0] >= other[2] for other in occupied_rows.get(row, ()))
     return all(box[2] <= other[0] or box[0] >= other[2] or box[3] <= other[1] or box[1] >= other[3]
                for other in occupied)
 
@@ -119,7 +123,172 @@ def put(inst, x, row):
     inst.setLocation(x, core.yMin() + row * row_height)
     inst.setPlacementStatus("FIRM")
     occupied.append((x, core.yMin() + row * row_height, x + width, core.yMin() + (row + 1) * row_height))
+    occupied_rows.setdefault(row, []).append((x, x + width))
 
+
+# -----------------------------------------------------------------------------
+# Bit slices of the coefficient RAMs
+# -----------------------------------------------------------------------------
+# With BIT_WINDOW, each bit of a turned coefficient RAM gets the rows of its
+# window (A_DIN, A_DOUT and A_BM of one bit lie within it) in the RAM's
+# channel, and the cells of that bit stand there: its capture register, its
+# pin registers with the write select in front of them, the first tile's
+# coefficient register, and in BIT_HOST_CHANNEL the host's data, mask and
+# read-back registers. Each bit of a shared bus then runs east-west in its
+# window. These cells are fixed here, because the global placer ignores
+# region members.
+def driver_of(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None) if net else None
+
+
+def data_input(flop):
+    return next(iterm for iterm in flop.getITerms() if iterm.getMTerm().getName() == "D")
+
+
+def cone(flop, members, depth):
+    """Logic in front of a register's D input that serves only the given members."""
+    found = []
+    frontier = [driver_of(data_input(flop).getNet())]
+    for _ in range(depth):
+        following = []
+        for iterm in frontier:
+            if iterm is None:
+                continue
+            cell = iterm.getInst()
+            if cell.getMaster().isSequential() or cell.getMaster().isBlock() or cell in found:
+                continue
+            loads = [load.getInst() for load in iterm.getNet().getITerms() if load.isInputSignal()]
+            if any(load not in members and load not in found for load in loads):
+                continue
+            found.append(cell)
+            following += [driver_of(pin.getNet()) for pin in cell.getITerms() if pin.isInputSignal()]
+        frontier = following
+    return found
+
+
+class Window:
+    """The free rows of one bit window in one channel, filled west to east."""
+
+    def __init__(self, low, high, west, east):
+        first = row_of(low + row_height // 2)
+        last = row_of(high - row_height // 2)
+        self.rows = list(range(first, last + 1))
+        self.west, self.east = snap_x(west), east
+        self.spills = 0
+
+    def put(self, cell, near_y):
+        width = cell.getMaster().getWidth() + site_width
+        order = sorted(self.rows, key=lambda row: abs(core.yMin() + row * row_height + row_height // 2 - near_y))
+        spare = [order[-1] + 1, order[0] - 1] if len(order) == 1 else [max(self.rows) + 1, min(self.rows) - 1]
+        for row in order + spare:
+            x = self.west
+            while x + width <= self.east and not free((x, core.yMin() + row * row_height, x + width,
+                                                         core.yMin() + (row + 1) * row_height)):
+                x += site_width
+            if x + width <= self.east:
+                self.spills += row not in self.rows
+                put(cell, x, row)
+                return
+        sys.exit(f"no room for {cell.getName()} in its bit window")
+
+
+def east_limit(ram):
+    """West edge of the next macro or tile east of a turned RAM, less the row halo."""
+    box = ram.getBBox()
+    edges = [other.getBBox().xMin() for other in block.getInsts()
+             if other.getMaster().isBlock() and other.getBBox().xMin() >= box.xMax()
+             and other.getBBox().yMin() < box.yMax() and other.getBBox().yMax() > box.yMin()]
+    return min(edges, default=core.xMax()) - row_halo
+
+
+def pin_y(ram, name):
+    box = ram.findITerm(name).getBBox()
+    return (box.yMin() + box.yMax()) // 2
+
+
+def slice_cells(rams, tile, host_channel, feeder_own):
+    """Place the bit slices; returns counts by kind."""
+    counts = {"capture": 0, "pin": 0, "select": 0, "feeder": 0, "host": 0, "spilled": 0}
+    reach = plan.dbu(cfg.number("BIT_WINDOW")) // 2
+    depth = int(cfg.number("BIT_CONE_DEPTH"))
+    nets = {net.getName().replace("\\", ""): net for net in block.getNets()}
+    windows = {}
+    for index, ram in enumerate(rams):
+        for bit in range(64):
+            ys = [pin_y(ram, f"{pin}[{bit}]") for pin in ("A_DIN", "A_DOUT", "A_BM")]
+            centre = (min(ys) + max(ys)) // 2
+            windows[index, bit] = Window(centre - reach, centre + reach, ram.getBBox().xMax() + row_halo,
+                                         east_limit(ram))
+    for bit in range(64):
+        for index, ram in enumerate(rams):
+            window = windows[index, bit]
+            dout = ram.findITerm(f"A_DOUT[{bit}]")
+            capture = [load.getInst() for load in dout.getNet().getITerms()
+                       if load.isInputSignal() and load.getInst().getMaster().isSequential()]
+            for flop in capture:
+                window.put(flop, pin_y(ram, f"A_DOUT[{bit}]"))
+                counts["capture"] += 1
+            for pin in ("A_DIN", "A_BM"):
+                source = driver_of(ram.findITerm(f"{pin}[{bit}]").getNet())
+                if source is None or not source.getInst().getMaster().isSequential():
+                    continue
+                flop = source.getInst()
+                window.put(flop, pin_y(ram, f"{pin}[{bit}]"))
+                counts["pin"] += 1
+                logic = cone(flop, {flop}, depth)
+                for cell in logic:
+                    window.put(cell, pin_y(ram, f"{pin}[{bit}]"))
+                counts["select"] += len(logic)
+
+            # The first tile's coefficient register of this RAM's bit
+            pin = tile.findITerm(f"cof_in_data[{64 * index + bit}]")
+            source = driver_of(pin.getNet())
+            if source is not None and source.getInst().getMaster().isSequential():
+                flop = source.getInst()
+                target = window if feeder_own else windows[len(rams) - 1, bit]
+                logic = cone(flop, {flop}, depth)
+                for cell in [flop] + logic:
+                    target.put(cell, pin_y(ram, f"A_DOUT[{bit}]"))
+                counts["feeder"] += 1
+                counts["select"] += len(logic)
+
+        # The host's registers of this bit, found by the names of their nets
+        for stem in cfg.words("BIT_HOST_NETS"):
+            net = nets.get(f"{stem}[{bit}]")
+            source = driver_of(net)
+            if source is None or not source.getInst().getMaster().isSequential():
+                sys.exit(f"no register drives {stem}[{bit}]")
+            flop = source.getInst()
+            logic = cone(flop, {flop}, depth)
+            for cell in [flop] + logic:
+                windows[host_channel, bit].put(cell, pin_y(rams[host_channel], f"A_DOUT[{bit}]"))
+            counts["host"] += 1
+            counts["select"] += len(logic)
+    # Address and strobe registers beside their pins, between the bit halves
+    for index, ram in enumerate(rams):
+        pins = [iterm for iterm in ram.getITerms()
+                if iterm.getMTerm().getName().startswith(("A_ADDR[", "A_MEN", "A_WEN", "A_REN"))]
+        ys = [pin_y(ram, iterm.getMTerm().getName()) for iterm in pins]
+        window = Window(min(ys) - reach, max(ys) + reach, ram.getBBox().xMax() + row_halo, east_limit(ram))
+        for iterm in pins:
+            source = driver_of(iterm.getNet())
+            if source is not None and source.getInst().getMaster().isSequential() \
+                    and source.getInst().getPlacementStatus() != "FIRM":
+                window.put(source.getInst(), pin_y(ram, iterm.getMTerm().getName()))
+                counts["pin"] += 1
+        windows[index, "control"] = window
+    counts["spilled"] = sum(window.spills for window in windows.values())
+    return counts
+
+
+cof_rams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == cfg.text("COF_RAM")),
+                  key=lambda inst: inst.getBBox().xMin())
+if "BIT_WINDOW" in cfg.values:
+    first_tile = min((inst for inst in block.getInsts() if inst.getMaster().getName() == "vrx_tile"),
+                     key=lambda inst: inst.getBBox().xMin())
+    counts = slice_cells(cof_rams, first_tile, int(cfg.number("BIT_HOST_CHANNEL")),
+                         int(cfg.number("BIT_FEEDER_OWN_CHANNEL")))
+    print("bit slices: " + ", ".join(f"{count} {kind}" for kind, count in counts.items()))
 
 captured = 0
 for ram in sorted((inst for inst in block.getInsts() if inst.getMaster().getName() in ram_masters),
@@ -131,7 +300,7 @@ for ram in sorted((inst for inst in block.getInsts() if inst.getMaster().getName
         pin = iterm.getBBox()
         for load in iterm.getNet().getITerms():
             flop = load.getInst()
-            if load == iterm or not flop.getMaster().isSequential():
+            if load == iterm or not flop.getMaster().isSequential() or flop.getPlacementStatus() == "FIRM":
                 continue
             width = flop.getMaster().getWidth()
             if ram.getOrient() == "R90":
@@ -149,7 +318,7 @@ for ram in sorted((inst for inst in block.getInsts() if inst.getMaster().getName
             put(flop, x, row)
             captured += 1
 
-if captured == 0:
+if captured == 0 and "BIT_WINDOW" not in cfg.values:
     sys.exit("no capture register found at any A_DOUT pin")
 plan.save(target)
 print(f"{captured} capture registers placed")

@@ -86,11 +86,17 @@ tile_width, tile_height = tile_master.getWidth(), tile_master.getHeight()
 left, bottom, right, top = (plan.dbu(value) for value in cfg.numbers("CORE_MARGINS"))
 cof_master = plan.db.findMaster(cfg.text("COF_RAM"))
 cof_width, cof_height = cof_master.getHeight(), cof_master.getWidth()
-cof_pitch = across(plan.microns(cof_width) + cfg.number("COF_RAM_CHANNEL"))
+if "COF_RAM_CHANNELS" in cfg.values:
+    channels = cfg.numbers("COF_RAM_CHANNELS")
+else:
+    channels = 4 * [cfg.number("COF_RAM_CHANNEL")]
+if len(channels) != 4:
+    sys.exit(f"COF_RAM_CHANNELS gives {len(channels)} widths, the plan has 4 coefficient RAMs")
+cof_pitches = [across(plan.microns(cof_width) + channel) for channel in channels]
 tile_pitch = across(plan.microns(tile_width) + cfg.number("TILE_CHANNEL"))
 
 ram_x = left + across(cfg.number("WEST_STRIP"))
-tile_x = ram_x + 4 * cof_pitch
+tile_x = ram_x + sum(cof_pitches)
 core_right = tile_x + 5 * tile_pitch + tile_width + across(cfg.number("EAST_STRIP"))
 columns = (core_right - left) // site_width
 rows = math.ceil((tile_height + plan.dbu(cfg.number("NORTH_MARGIN"))) / row_height)
@@ -125,13 +131,24 @@ for name in cfg.words("SOUTH_RAM_ORDER"):
 if x > tile_x:
     sys.exit("the south RAM row runs into the tile row")
 
+# With COF_RAM_LEVEL the coefficient RAMs' north edges stand level with the
+# tiles', so that the margin above both holds the clock trunk, and the south
+# channel takes what is left of the height.
 cof = find_macros(cfg.text("COF_RAM"), r"cof_ram\d")
-cof_y = core.yMin() + small_height + plan.dbu(cfg.number("SOUTH_CHANNEL"))
-cof_y = math.ceil(cof_y / track_y) * track_y
+if int(cfg.values.get("COF_RAM_LEVEL", "0")):
+    cof_y = (core.yMin() + tile_height - cof_height) // track_y * track_y
+    if cof_y - core.yMin() - small_height < plan.dbu(cfg.number("SOUTH_CHANNEL_MIN")):
+        sys.exit(f"the south channel of {plan.microns(cof_y - core.yMin() - small_height):.2f} um "
+                 "is below SOUTH_CHANNEL_MIN")
+else:
+    cof_y = core.yMin() + small_height + plan.dbu(cfg.number("SOUTH_CHANNEL"))
+    cof_y = math.ceil(cof_y / track_y) * track_y
 if cof_y + cof_height > core.yMax():
     sys.exit("the coefficient RAMs do not fit under the north edge")
+x = ram_x
 for index in range(4):
-    place(cof[f"cof_ram{index}"], ram_x + index * cof_pitch, cof_y, "R90", halo)
+    place(cof[f"cof_ram{index}"], x, cof_y, "R90", halo)
+    x += cof_pitches[index]
 
 # -----------------------------------------------------------------------------
 # Tiles and their channels
@@ -159,11 +176,21 @@ tracks = die_height // track_y
 view_rows = []
 for edge in ("west", "east"):
     names = [bit for base in cfg.words(f"{edge.upper()}_PIN_ORDER") for bit in plan.bus_bits(base)]
-    first = (tracks - step * (len(names) - 1)) // 2
-    if first < 2:
+    track = (tracks - step * (len(names) - 1)) // 2
+    if f"{edge.upper()}_PIN_BOTTOM" in cfg.values:
+        track = round(plan.dbu(cfg.number(f"{edge.upper()}_PIN_BOTTOM")) / track_y)
+    # NAME_PIN_AT lifts the pins from a given one on to a given height
+    lifts = cfg.words(f"{edge.upper()}_PIN_AT") if f"{edge.upper()}_PIN_AT" in cfg.values else []
+    lifts = {lifts[index]: float(lifts[index + 1]) for index in range(0, len(lifts), 2)}
+    if track < 2:
         sys.exit(f"{len(names)} pins do not fit on the {edge} edge")
-    for index, name in enumerate(names):
-        y = (first + step * index) * track_y
+    for name in names:
+        if name in lifts:
+            track = max(track, round(plan.dbu(lifts[name]) / track_y))
+        if track > tracks - 2:
+            sys.exit(f"{len(names)} pins do not fit on the {edge} edge")
+        y = track * track_y
+        track += step
         box = plan.pin(name, side_layer, edge, y, length, pin_width)
         view_rows.append((edge, side_layer, plan.microns((box[0] + box[2]) // 2), plan.microns(y),
                           block.findBTerm(name).getIoType(), name))
@@ -173,8 +200,30 @@ loose = sorted(bterm.getName() for bterm in plan.signal_bterms() if bterm.getNam
 if loose:
     sys.exit(f"ports without a place in the pin order: {' '.join(loose[:10])}")
 
+# -----------------------------------------------------------------------------
+# Coefficient bit windows
+# -----------------------------------------------------------------------------
+# With BIT_WINDOW every coefficient bit enters the first tile inside the
+# window of its A_DOUT pin, as the tile's pin order intends.
+if "BIT_WINDOW" in cfg.values:
+    reach = plan.dbu(cfg.number("BIT_WINDOW")) // 2
+    ram = cof["cof_ram3"]
+    misses = []
+    for bit in range(64):
+        dout = ram.findITerm(f"A_DOUT[{bit}]").getBBox()
+        centre = (dout.yMin() + dout.yMax()) // 2
+        for word in range(4):
+            pin = tiles[0].findITerm(f"cof_in_data[{64 * word + bit}]").getBBox()
+            if abs((pin.yMin() + pin.yMax()) // 2 - centre) > reach:
+                misses.append(f"cof_in_data[{64 * word + bit}]")
+    if misses:
+        sys.exit(f"{len(misses)} coefficient pins of the first tile lie outside their bit windows: "
+                 f"{' '.join(misses[:8])}")
+
 write_pin_view(view, block.getName(), view_rows)
 plan.save(target)
-print(f"die {plan.microns(die_width):.2f} x {plan.microns(die_height):.2f} um, "
+print(f"die {plan.microns(die_width):.2f} x {plan.microns(die_height):.2f} um "
+      f"({plan.microns(die_width) * plan.microns(die_height):,.0f} um2), "
       f"tile channel {plan.microns(tile_pitch - tile_width):.2f} um, "
-      f"RAM channel {plan.microns(cof_pitch - cof_width):.2f} um")
+      f"RAM channels {' '.join(f'{plan.microns(pitch - cof_width):.2f}' for pitch in cof_pitches)} um, "
+      f"south channel {plan.microns(cof_y - core.yMin() - small_height):.2f} um")
