@@ -168,11 +168,20 @@ $$($(1)_DIR)/5_2_groute.odb: $$($(1)_DIR)/5_1_cts.odb FORCE
 	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/route.cfg' INPUT=$$< OUTPUT=$$@ \
 	         $$(RUN) $$($(1)_DIR)/logs/5_2_groute.log $$(OPENROAD) flow/groute.tcl"
 
+# Before the detailed route, the nets whose global route runs far beyond
+# their pins' box (limits in route.cfg) are listed in the stage's log and
+# report. A listed net does not stop the stage, since R54's signed-off routes
+# had 37; a check that cannot run does.
 $$($(1)_DIR)/5_3_droute.odb: $$($(1)_DIR)/5_2_groute.odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ \
 	  --in $$< $$(FLOW_TCL) flow/droute.tcl $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) \
+	       scripts/route_detour.py scripts/layout_checks/common.py flow/settings.py \
 	       constraints/$(2).func.sdc $$($(1)_VIEWS) \
-	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg)' \
+	  --cmd "mkdir -p $$($(1)_DIR)/reports; \
+	         $$(ROUTE_DETOUR) --level $(2) --db $$< --settings $$($(1)_CFG)/route.cfg \
+	           > $$($(1)_DIR)/reports/route_detours.txt 2>&1; status=$$$$?; \
+	         tail -n 1 $$($(1)_DIR)/reports/route_detours.txt; [ $$$$status -ne 2 ] || exit 2; \
+	         $$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg)' \
 	         INPUT=$$< OUTPUT=$$@ $$(RUN) $$($(1)_DIR)/logs/5_3_droute.log $$(OPENROAD) flow/droute.tcl"
 
 # A level with an ECO file repairs its timing on the extracted routes and
@@ -327,13 +336,61 @@ check-floorplan-selftest: $(tile_DIR)/3_scan.odb
 	  echo "$$case: rejected as expected: $$(grep -m1 -- "$$expect" $(tile_DIR)/logs/selftest.log | sed 's/^ *//')"; \
 	done
 
+# Nets of the global route whose guides run far beyond their pins' box, by
+# the limits in each level's route.cfg, and the check's bad inputs. Each case
+# edits the tile's global route or names other inputs, which the check must
+# reject with the message given. The tool's crash on a file that is no
+# database is one of them: each run is a subshell of its own, so that the
+# shell's report of the crash goes to the log.
+ROUTE_DETOUR       = $(ODB_PY) scripts/route_detour.py
+DETOUR_SELFTEST    = build/route_detour_selftest
+DETOUR_SELFTEST_DB ?= $(tile_DIR)/5_2_groute.odb
+
+.PHONY: tile-route-detour slice-route-detour route-detour-selftest
+tile-route-detour: $(tile_DIR)/5_2_groute.odb
+	@$(ROUTE_DETOUR) --level vrx_tile --db $< --settings flow/vrx_tile/route.cfg
+
+slice-route-detour: $(slice_DIR)/5_2_groute.odb
+	@$(ROUTE_DETOUR) --level vrx_slice --db $< --settings flow/vrx_slice/route.cfg
+
+route-detour-selftest: $(DETOUR_SELFTEST_DB)
+	@mkdir -p $(DETOUR_SELFTEST); \
+	for case in tests/cases/route_detour/*.case; do \
+	  edit=; net=; database=$<; settings=flow/vrx_tile/route.cfg; source $$case; \
+	  name=$$(basename $$case .case); log=$(DETOUR_SELFTEST)/$$name.log; : > $$log; \
+	  if [ -n "$$edit" ]; then \
+	    database=$(DETOUR_SELFTEST)/$$name.odb; \
+	    ( $(ODB_PY) $$edit $< $$database $$net; exit $$? ) > $$log 2>&1 || { cat $$log; echo "$$case: the edit failed"; exit 1; }; \
+	  fi; \
+	  if ( $(ROUTE_DETOUR) --level vrx_tile --db $$database --settings $$settings; exit $$? ) >> $$log 2>&1; then \
+	    cat $$log; echo "$$case: the check passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q -- "$$expect" $$log || { cat $$log; echo "$$case: failed, but without '$$expect'"; exit 1; }; \
+	  echo "$$case: rejected as expected: $$(grep -m1 -- "$$expect" $$log | sed 's/^ *//')"; \
+	done
+
 # The cut-line budget of the placed top and its bad inputs
 .PHONY: cutline cutline-selftest
+# A candidate floorplan goes on to global route only when every cut uses at
+# most 0.8 of its tracks and every channel would fill at most 70% of its
+# rows with the tree and hold cells to come.
+CUTLINE_OPTIONS ?= --limit 0.8 --density-limit 0.70
 cutline: $(slice_DIR)/4_place.odb
-	@$(ODB_PY) scripts/cutline/cutline.py --db $< --settings $(slice_FLOORPLAN) flow/vrx_slice/route.cfg
+	@mkdir -p $(slice_DIR)/reports
+	@$(ODB_PY) scripts/cutline/cutline.py --db $< --settings $(slice_FLOORPLAN) flow/vrx_slice/route.cfg \
+	  --table $(slice_DIR)/reports/cutline.txt $(CUTLINE_OPTIONS)
 
 cutline-selftest: $(slice_DIR)/4_place.odb
 	@bash scripts/cutline/selftest.sh $< build/cutline_selftest
+
+# A trial global route of the placed top, before the tree, to judge a
+# floorplan: congestion report, timing on the routes and, with
+# TRIAL_PICTURE, the congestion map.
+TRIAL_DIR ?= $(slice_DIR)/trial
+.PHONY: groute-trial
+groute-trial: $(slice_DIR)/4_place.odb
+	@export $(slice_ENV) SETTINGS='$(slice_FLOORPLAN) flow/vrx_slice/route.cfg' INPUT=$< TRIAL_DIR=$(TRIAL_DIR); \
+	 $(RUN) $(slice_DIR)/logs/groute_trial.log $(OPENROAD) scripts/cutline/groute_trial.tcl
 
 # -----------------------------------------------------------------------------
 # Scan shift

@@ -116,7 +116,7 @@ def bit_windows():
 
     window_group = [bit for word in cfg.words("WINDOW_PIN_ORDER") for bit in bit_range(word)]
     free = []
-    for rank in range(2):
+    for rank in range(int(cfg.number("WINDOW_PIN_RANKS"))):
         for low, high, dout in windows:
             spare = [track for track in range(low, high + 1)
                      if all(abs(track - other) >= step for other in used)]

@@ -4,9 +4,11 @@
 #
 # Run as: openroad -python -no_splash -exit scripts/cutline/cutline.py
 #         --db STAGE.odb --settings flow/vrx_slice/floorplan.cfg flow/vrx_slice/route.cfg
-#         [--limit RATIO] [--table FILE]
+#         [--limit RATIO] [--density-limit RATIO] [--table FILE]
 
 import argparse
+import bisect
+import math
 import os
 import sys
 
@@ -18,11 +20,15 @@ import settings  # noqa: E402
 EAST_WEST = ("Metal3", "Metal5")
 NORTH_SOUTH = ("Metal2", "Metal4", "TopMetal1")
 SUPPLY = ("POWER", "GROUND")
+WINDOW_PINS = ("A_DIN", "A_DOUT", "A_BM")
+HOLD_PINS = ("A_ADDR", "A_DIN", "A_BM", "A_MEN", "A_WEN", "A_REN")
+BUFFER_DEPTH = 8
 
 
-def fail(message):
+def fail(message, stop=True):
     print(f"FAIL  {message}")
-    sys.exit(1)
+    if stop:
+        sys.exit(1)
 
 
 # -----------------------------------------------------------------------------
@@ -63,6 +69,13 @@ def blockages(block, layer):
             ys = [corner.y() for corner in corners]
             shapes.append((min(xs), min(ys), max(xs), max(ys)))
     return shapes
+
+
+def shapes_along(shapes, span_low, span_high, horizontal):
+    """The shapes that reach into a span, for many queries over the same span."""
+    if horizontal:
+        return [shape for shape in shapes if shape[2] > span_low and shape[0] < span_high]
+    return [shape for shape in shapes if shape[3] > span_low and shape[1] < span_high]
 
 
 def free_tracks(block, layer, shapes, low, high, span_low, span_high, horizontal):
@@ -120,6 +133,81 @@ def net_boxes(block):
 
 
 # -----------------------------------------------------------------------------
+# Bit windows
+# -----------------------------------------------------------------------------
+def bit_windows(ram, name, height):
+    """(bit, low, high) for every bit of a turned RAM, centred on the bit's pins."""
+    pins = {}
+    for iterm in ram.getITerms():
+        bus, _, rest = iterm.getMTerm().getName().partition("[")
+        if bus in WINDOW_PINS and rest.endswith("]"):
+            box = iterm.getBBox()
+            pins.setdefault(int(rest[:-1]), {})[bus] = (box.yMin(), box.yMax())
+    if not pins:
+        fail(f"{name} has no {', '.join(WINDOW_PINS)} pins, so no bit windows")
+    windows = []
+    for bit in range(max(pins) + 1):
+        missing = [bus for bus in WINDOW_PINS if bus not in pins.get(bit, {})]
+        if missing:
+            fail(f"{name} bit {bit} has no {' or '.join(missing)} pin")
+        centre = (min(low for low, _ in pins[bit].values()) + max(high for _, high in pins[bit].values())) // 2
+        windows.append((bit, centre - height // 2, centre + height - height // 2))
+    return sorted(windows, key=lambda window: window[1])
+
+
+def window_demand(nets, means, middle, bottom, top, windows):
+    """Nets across x = middle with every pin between bottom and top, by window."""
+    centres = [(low + high) / 2 for _, low, high in windows]
+    counts = [0] * len(windows)
+    for net, mean in zip(nets, means):
+        if not (net[0] < middle < net[2] and bottom <= net[1] and net[3] <= top):
+            continue
+        position = bisect.bisect_left(centres, mean)
+        nearest = min((number for number in (position - 1, position) if 0 <= number < len(windows)),
+                      key=lambda number: abs(centres[number] - mean))
+        if windows[nearest][1] <= mean < windows[nearest][2]:
+            counts[nearest] += 1
+    return counts
+
+
+# -----------------------------------------------------------------------------
+# Cell density
+# -----------------------------------------------------------------------------
+def overlap(box, region):
+    width = min(box[2], region[2]) - max(box[0], region[0])
+    height = min(box[3], region[3]) - max(box[1], region[1])
+    return width * height if width > 0 and height > 0 else 0
+
+
+def inside(x, y, region):
+    return region[0] <= x < region[2] and region[1] <= y < region[3]
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def launching_register(iterm):
+    """The register that drives a pin, followed back through buffers, inverters and delay cells."""
+    net = iterm.getNet()
+    for _ in range(BUFFER_DEPTH):
+        if net is None:
+            return None
+        driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        if inst.getMaster().isSequential():
+            return inst
+        inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+        if len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+# -----------------------------------------------------------------------------
 # Budget
 # -----------------------------------------------------------------------------
 def main():
@@ -127,14 +215,36 @@ def main():
     parser.add_argument("--db", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--limit", type=float, default=None)
+    parser.add_argument("--density-limit", type=float, default=None)
     parser.add_argument("--table")
     parser.add_argument("--step", type=float, default=100.0)
+    parser.add_argument("--window-height", type=float, default=11.24,
+                        help="height of a bit window in um, the turned RAM's bit pitch")
+
+    # Cells still to come
+    # The tree builder's clusters hold up to 8 sinks (CTS_CLUSTER_SIZE in
+    # flow/vrx_slice/cts.cfg), but with its upper levels and wire buffers
+    # R54's tree has 785 clock cells for 3,292 register clock pins, 709 of
+    # them sg13g2_buf_16. The estimate therefore takes one buf_16 a 4 pins.
+    parser.add_argument("--clock-buffer", default="sg13g2_buf_16")
+    parser.add_argument("--sinks-per-buffer", type=float, default=4.0)
+    # R54's hold repair after the tree added 1,877 sg13g2_dlygate4sd3_1,
+    # 1.9 for each of the 964 registered RAM inputs, and in R25 all but 6 of
+    # the tree stage's 1,641 hold cells served RAM inputs
+    # (runs/r15_hold_skew.rst, Hold cells by cause). Take 0 where the input
+    # registers launch on the falling edge.
+    parser.add_argument("--hold-cell", default="sg13g2_dlygate4sd3_1")
+    parser.add_argument("--hold-cells-per-pin", type=float, default=2.0)
     args = parser.parse_args()
+    if args.window_height <= 0 or args.sinks_per_buffer <= 0 or args.hold_cells_per_pin < 0:
+        fail("--window-height and --sinks-per-buffer must be positive, --hold-cells-per-pin not negative")
 
     try:
         cfg = settings.Settings(*args.settings)
         adjustments = cfg.words("LAYER_ADJUSTMENTS")
         cof_master = cfg.text("COF_RAM")
+        south_masters = (cfg.text("ERR_RAM"), cfg.text("BITS_RAM"))
+        south_count = len(cfg.words("SOUTH_RAM_ORDER"))
     except settings.SettingsError as error:
         fail(str(error))
     adjustment = dict(zip(adjustments[0::2], (float(value) for value in adjustments[1::2])))
@@ -154,8 +264,15 @@ def main():
                   key=lambda inst: inst.getBBox().xMin())
     tiles = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "vrx_tile"),
                    key=lambda inst: inst.getBBox().xMin())
+    south = [inst for inst in block.getInsts() if inst.getMaster().getName() in south_masters]
     if len(rams) != 4 or not tiles:
         fail(f"{len(rams)} coefficient RAMs and {len(tiles)} tiles, the plan has 4 and 6")
+    if len(south) != south_count:
+        fail(f"{len(south)} RAMs in the south row, the plan has {south_count}")
+    spans = []
+    for index, ram in enumerate(rams):
+        east = rams[index + 1].getBBox().xMin() if index < 3 else tiles[0].getBBox().xMin()
+        spans.append((ram.getBBox().xMin(), ram.getBBox().xMax(), east))
     layers = {}
     for name in EAST_WEST + NORTH_SOUTH:
         layer = tech.findLayer(name)
@@ -178,11 +295,9 @@ def main():
 
     # North-south cuts through the RAMs and the channels
     edges = []
-    for index, ram in enumerate(rams):
-        box = ram.getBBox()
-        east = rams[index + 1].getBBox().xMin() if index < 3 else tiles[0].getBBox().xMin()
-        edges.append((f"cof_ram{index}", box.xMin(), box.xMax()))
-        edges.append((f"channel {index}", box.xMax(), east))
+    for index, (west, east_edge, east) in enumerate(spans):
+        edges.append((f"cof_ram{index}", west, east_edge))
+        edges.append((f"channel {index}", east_edge, east))
     for name, low, high in edges:
         middle = (low + high) // 2
         crossing = sum(1 for box in nets if box[0] < middle < box[2])
@@ -210,8 +325,7 @@ def main():
     step = int(args.step * units)
     for index, ram in enumerate(rams):
         box = ram.getBBox()
-        east = rams[index + 1].getBBox().xMin() if index < 3 else tiles[0].getBBox().xMin()
-        low, high = box.xMax(), east
+        _, low, high = spans[index]
         y = box.yMin() + step // 2
         while y < box.yMax():
             climbing = 0
@@ -228,16 +342,46 @@ def main():
             rows.append(("east-west", f"channel {index}", y / units, climbing, tracks))
             y += step
 
+    # Bit windows over the RAMs and across the channels
+    # A net that crosses the cut with all its pins within the RAM's height is
+    # taken to cross at the mean height of its pins, and it counts in the
+    # window that holds that height. A net with a pin above or below the RAM
+    # can cross there, and one whose mean lies over the address pins crosses
+    # between the windows, so neither counts.
+    height = round(args.window_height * units)
+    means = [sum(point[1] for point in net[4]) / len(net[4]) for net in nets]
+    for index, ram in enumerate(rams):
+        windows = bit_windows(ram, f"cof_ram{index}", height)
+        west, east_edge, east = spans[index]
+        for name, low, high, layer_names in ((f"cof_ram{index}", west, east_edge, ("Metal5",)),
+                                             (f"channel {index}", east_edge, east, EAST_WEST)):
+            demand = window_demand(nets, means, (low + high) // 2, ram.getBBox().yMin(), ram.getBBox().yMax(),
+                                   windows)
+            along = {layer_name: shapes_along(shapes[layer_name], low, high, True) for layer_name in layer_names}
+            for (bit, bottom, top), crossing in zip(windows, demand):
+                tracks = {}
+                for layer_name in layer_names:
+                    # Windows abut, so each takes its tracks from a half-open range.
+                    free, total = free_tracks(block, layers[layer_name], along[layer_name],
+                                              bottom, top - 1, low, high, True)
+                    if total == 0:
+                        fail(f"{name} b{bit}: its {args.window_height:.2f} um window holds no {layer_name} track")
+                    tracks[layer_name] = (free, total, free * (1 - adjustment[layer_name]))
+                rows.append(("window", f"{name} b{bit}", (bottom + top) / 2 / units, crossing, tracks))
+
     # Table
     lines = [f"# cut-line budget of {args.db}: {len(nets)} signal nets, {placed} cells",
              f"# capacity = straight free tracks x (1 - layer adjustment)", *over,
-             f"{'cut':<12} {'where':<10} {'at um':>8} {'nets':>6}  "
+             f"# window rows cut the RAM or channel at its middle, at the window's centre height",
+             f"{'cut':<12} {'where':<14} {'at um':>8} {'nets':>6}  "
              + "  ".join(f"{name:>16}" for name in EAST_WEST + NORTH_SOUTH) + f"  {'capacity':>8} {'use':>6}"]
     worst = 0.0
+    worst_cut = ""
     for kind, name, where, demand, tracks in rows:
         capacity = sum(value[2] for value in tracks.values())
         use = demand / capacity if capacity else float("inf")
-        worst = max(worst, use)
+        if use > worst or not worst_cut:
+            worst, worst_cut = use, f"{kind} {name} at {where:.1f} um"
         cells = []
         for layer_name in EAST_WEST + NORTH_SOUTH:
             if layer_name in tracks:
@@ -245,17 +389,95 @@ def main():
                 cells.append(f"{free:>7} of {total:<6}")
             else:
                 cells.append(f"{'':>16}")
-        lines.append(f"{kind:<12} {name:<10} {where:8.1f} {demand:6d}  " + "  ".join(cells)
+        lines.append(f"{kind:<12} {name:<14} {where:8.1f} {demand:6d}  " + "  ".join(cells)
                      + f"  {capacity:8.0f} {use:6.2f}")
+
+    # Channel cell density
+    buffer_master = db.findMaster(args.clock_buffer)
+    hold_master = db.findMaster(args.hold_cell)
+    for cell, master in ((args.clock_buffer, buffer_master), (args.hold_cell, hold_master)):
+        if master is None:
+            fail(f"cell {cell} is not in the library")
+    buffer_area = buffer_master.getWidth() * buffer_master.getHeight() / units ** 2
+    hold_area = hold_master.getWidth() * hold_master.getHeight() / units ** 2
+
+    cell_boxes = []
+    sinks = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        cell_boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getSigType() == "CLOCK" and iterm.isInputSignal() and iterm.getNet() is not None:
+                sinks.append(centre(inst))
+    if not sinks:
+        fail("no register clock pin is connected, so the clock tree cannot be estimated")
+    registers = []
+    for ram in rams + south:
+        for iterm in ram.getITerms():
+            if iterm.getMTerm().getName().partition("[")[0] in HOLD_PINS and iterm.isInputSignal():
+                register = launching_register(iterm)
+                if register is not None:
+                    registers.append(centre(register))
+    if not registers:
+        fail("no RAM address, data, mask or enable pin is driven from a register")
+
+    row_boxes = [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                 for box in (row.getBBox() for row in block.getRows())]
+    south_top = max(inst.getBBox().yMax() for inst in south)
+    # Each channel runs the full core height, so its south end also counts in
+    # the south channel.
+    regions = [(f"channel {index}", (east_edge, core.yMin(), east, core.yMax()))
+               for index, (_, east_edge, east) in enumerate(spans)]
+    regions.append(("south channel", (core.xMin(), south_top, strip_east, rams[0].getBBox().yMin())))
+    lines += [f"# cell density = cell area over row area, estimated with one {args.clock_buffer} "
+              f"a {args.sinks_per_buffer:g} clock pins and {args.hold_cells_per_pin:g} {args.hold_cell} "
+              f"a registered RAM input",
+              f"{'region':<14} {'rows um2':>10} {'cells um2':>10} {'placed':>7} {'sinks':>6} {'clock':>6} "
+              f"{'RAM pins':>8} {'hold':>6} {'estimated':>9}"]
+    densest = 0.0
+    densest_region = ""
+    for name, region in regions:
+        row_area = sum(overlap(box, region) for box in row_boxes) / units ** 2
+        if row_area == 0:
+            fail(f"{name} holds no rows, so its density cannot be measured")
+        cell_area = sum(overlap(box, region) for box in cell_boxes) / units ** 2
+        region_sinks = sum(1 for x, y in sinks if inside(x, y, region))
+        region_pins = sum(1 for x, y in registers if inside(x, y, region))
+        clock_cells = math.ceil(region_sinks / args.sinks_per_buffer)
+        hold_cells = math.ceil(region_pins * args.hold_cells_per_pin)
+        density = cell_area / row_area
+        estimated = (cell_area + clock_cells * buffer_area + hold_cells * hold_area) / row_area
+        if estimated > densest or not densest_region:
+            densest, densest_region = estimated, name
+        lines.append(f"{name:<14} {row_area:10.0f} {cell_area:10.0f} {density:7.3f} {region_sinks:6d} "
+                     f"{clock_cells:6d} {region_pins:8d} {hold_cells:6d} {estimated:9.3f}")
+
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.table:
         with open(args.table, "w") as handle:
             handle.write(text)
+
+    # Verdicts
+    failed = False
     if args.limit is not None and worst > args.limit:
-        fail(f"a cut uses {worst:.2f} of its tracks, more than {args.limit:.2f}")
-    print(f"PASS  worst cut uses {worst:.2f} of its tracks" if args.limit is not None
-          else f"NOTE  worst cut uses {worst:.2f} of its tracks")
+        fail(f"{worst_cut} uses {worst:.2f} of its tracks, more than {args.limit:.2f}", stop=False)
+        failed = True
+    else:
+        print(f"PASS  worst cut, {worst_cut}, uses {worst:.2f} of its tracks" if args.limit is not None
+              else f"NOTE  worst cut, {worst_cut}, uses {worst:.2f} of its tracks")
+    if args.density_limit is not None and densest > args.density_limit:
+        fail(f"{densest_region} would fill {densest:.3f} of its rows, more than {args.density_limit:.3f}",
+             stop=False)
+        failed = True
+    else:
+        print(f"PASS  densest region, {densest_region}, would fill {densest:.3f} of its rows"
+              if args.density_limit is not None
+              else f"NOTE  densest region, {densest_region}, would fill {densest:.3f} of its rows")
+    if failed:
+        sys.exit(1)
 
 
 main()
