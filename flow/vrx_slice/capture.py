@@ -104,7 +104,7 @@ occupied_rows = {}
 def free(box):
     row = row_of(box[1])
     if row == row_of(box[3] - 1):
-        return all(box[2] <= other[0] or box[0] >= other[2] for other in occupied_rows.get(row, ()))
+        return all(box[2] <= other[0] or box[0] >= other[1] for other in occupied_rows.get(row, ()))
     return all(box[2] <= other[0] or box[0] >= other[2] or box[3] <= other[1] or box[1] >= other[3]
                for other in occupied)
 
@@ -117,8 +117,13 @@ def row_of(y):
     return (y - core.yMin()) // row_height
 
 
+# CAPTURE_SPARE_SITES are kept free east of each register placed here,
+# because the repairs may size it up in place.
+spare_sites = int(cfg.values.get("CAPTURE_SPARE_SITES", "0"))
+
+
 def put(inst, x, row):
-    width = inst.getMaster().getWidth()
+    width = inst.getMaster().getWidth() + spare_sites * site_width
     inst.setOrient("R0" if row % 2 == 0 else "MX")
     inst.setLocation(x, core.yMin() + row * row_height)
     inst.setPlacementStatus("FIRM")
@@ -177,7 +182,7 @@ class Window:
         self.spills = 0
 
     def put(self, cell, near_y):
-        width = cell.getMaster().getWidth() + site_width
+        width = cell.getMaster().getWidth() + spare_sites * site_width
         order = sorted(self.rows, key=lambda row: abs(core.yMin() + row * row_height + row_height // 2 - near_y))
         spare = [order[-1] + 1, order[0] - 1] if len(order) == 1 else [max(self.rows) + 1, min(self.rows) - 1]
         for row in order + spare:

@@ -2,6 +2,7 @@
 # floorplan.py                 Receiver slice outline, macros, tiles and pins
 # =============================================================================
 
+import bisect
 import math
 import os
 import re
@@ -177,6 +178,17 @@ view_rows = []
 for edge in ("west", "east"):
     names = [bit for base in cfg.words(f"{edge.upper()}_PIN_ORDER") for bit in plan.bus_bits(base)]
     track = (tracks - step * (len(names) - 1)) // 2
+
+    # NAME_PIN_FOLLOW puts each bit of a port at the height of the same bit
+    # of a first-tile pin, and the other pins on the tracks left between them
+    followed = {}
+    if f"{edge.upper()}_PIN_FOLLOW" in cfg.values:
+        port, tile_pin = cfg.words(f"{edge.upper()}_PIN_FOLLOW")
+        for name in plan.bus_bits(port):
+            box = tiles[0].findITerm(tile_pin + name[len(port):]).getBBox()
+            followed[name] = round((box.yMin() + box.yMax()) / 2 / track_y)
+        names = [name for name in names if name not in followed]
+    taken = sorted(followed.values())
     if f"{edge.upper()}_PIN_BOTTOM" in cfg.values:
         track = round(plan.dbu(cfg.number(f"{edge.upper()}_PIN_BOTTOM")) / track_y)
     # NAME_PIN_AT lifts the pins from a given one on to a given height
@@ -184,13 +196,18 @@ for edge in ("west", "east"):
     lifts = {lifts[index]: float(lifts[index + 1]) for index in range(0, len(lifts), 2)}
     if track < 2:
         sys.exit(f"{len(names)} pins do not fit on the {edge} edge")
+    placements = [(name, track) for name, track in followed.items()]
     for name in names:
         if name in lifts:
             track = max(track, round(plan.dbu(lifts[name]) / track_y))
+        while any(abs(track - other) < step for other in taken[bisect.bisect_left(taken, track - step):][:2]):
+            track += 1
         if track > tracks - 2:
             sys.exit(f"{len(names)} pins do not fit on the {edge} edge")
-        y = track * track_y
+        placements.append((name, track))
         track += step
+    for name, track in sorted(placements, key=lambda item: item[1]):
+        y = track * track_y
         box = plan.pin(name, side_layer, edge, y, length, pin_width)
         view_rows.append((edge, side_layer, plan.microns((box[0] + box[2]) // 2), plan.microns(y),
                           block.findBTerm(name).getIoType(), name))
