@@ -9,9 +9,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 export NUM_CORES FLOW_HOME PDK_ROOT
 
-# PLAN names a floorplan beside the released one: its settings in
-# floorplan_$(PLAN).cfg of each level override those of floorplan.cfg, and
-# the tile's pin view is views/vrx_tile_$(PLAN).pins.
+# PLAN names a plan beside the released one: the settings in $(PLAN).cfg of
+# each level come last in every stage and override the stage's own, and the
+# tile's pin view is views/vrx_tile_$(PLAN).pins.
 PLAN          ?=
 TILE_PIN_VIEW := views/vrx_tile$(if $(PLAN),_$(PLAN)).pins
 
@@ -53,7 +53,7 @@ SLICE_SYNTH_LIBS = $(SLICE_RAMS:%=$(SRAM)/lib/%_slow_1p08V_125C.lib)
 define level_stages
 $(1)_DIR  := build/$(2)
 $(1)_CFG  := flow/$(2)
-$(1)_FLOORPLAN := $$($(1)_CFG)/floorplan.cfg $$(if $$(PLAN),$$($(1)_CFG)/floorplan_$$(PLAN).cfg)
+$(1)_PLAN_CFG  := $$(if $$(PLAN),$$($(1)_CFG)/$$(PLAN).cfg)
 $(1)_RTL   = $$(call design_list,$$($(3)_JSON),files)
 $(1)_INC   = $$(call design_list,$$($(3)_JSON),inc)
 $(1)_DEFS  = $$(call design_list,$$($(3)_JSON),defines)
@@ -80,9 +80,9 @@ $$($(1)_DIR)/1_synth.v: FORCE
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/1_synth.v $(1)-views FORCE
 	@$$(STAMP) $$@.stamp --out $$@ $$($(1)_DIR)/$(2).pins \
 	  --in $$< $$(FLOW_TCL) flow/netlist.tcl flow/grid.tcl flow/plan.py flow/settings.py \
-	       $$($(1)_FLOORPLAN) $$($(1)_CFG)/floorplan.py $$($(1)_CFG)/pdn.tcl $$($(3)_MACRO_LEFS) \
+	       $$($(1)_CFG)/floorplan.cfg $$($(1)_PLAN_CFG) $$($(1)_CFG)/floorplan.py $$($(1)_CFG)/pdn.tcl $$($(3)_MACRO_LEFS) \
 	       $$(wildcard $$($(1)_CFG)/capture.py) \
-	  --cmd "export $$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN)'; \
+	  --cmd "export $$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_PLAN_CFG)'; \
 	         NETLIST=$$< OUTPUT=$$($(1)_DIR)/2_1_netlist.odb \
 	           $$(RUN) $$($(1)_DIR)/logs/2_1_netlist.log $$(OPENROAD) flow/netlist.tcl; \
 	         $$(RUN) $$($(1)_DIR)/logs/2_2_plan.log $$(ODB_PY) $$($(1)_CFG)/floorplan.py \
@@ -95,22 +95,22 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/1_synth.v $(1)-views FORCE
 
 $$($(1)_DIR)/3_gplace.odb: $$($(1)_DIR)/2_floorplan.odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ \
-	  --in $$< $$(FLOW_TCL) flow/gplace.tcl $$($(1)_FLOORPLAN) $$($(1)_CFG)/gplace.cfg \
+	  --in $$< $$(FLOW_TCL) flow/gplace.tcl $$($(1)_CFG)/floorplan.cfg $$($(1)_PLAN_CFG) $$($(1)_CFG)/gplace.cfg \
 	       constraints/$(2).func.sdc $$($(1)_VIEWS) \
-	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/gplace.cfg' INPUT=$$< OUTPUT=$$@ \
+	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/gplace.cfg $$($(1)_PLAN_CFG)' INPUT=$$< OUTPUT=$$@ \
 	         $$(RUN) $$($(1)_DIR)/logs/3_gplace.log $$(OPENROAD) flow/gplace.tcl"
 
 $$($(1)_DIR)/3_scan.odb: $$($(1)_DIR)/3_gplace.odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ $$($(1)_DIR)/reports/scan_chains.txt \
-	  --in $$< flow/scan.py flow/plan.py flow/settings.py $$($(1)_FLOORPLAN) $$($(1)_CFG)/gplace.cfg \
-	  --cmd "$$($(1)_BASE) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/gplace.cfg' \
+	  --in $$< flow/scan.py flow/plan.py flow/settings.py $$($(1)_CFG)/floorplan.cfg $$($(1)_PLAN_CFG) $$($(1)_CFG)/gplace.cfg \
+	  --cmd "$$($(1)_BASE) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/gplace.cfg $$($(1)_PLAN_CFG)' \
 	         $$(RUN) $$($(1)_DIR)/logs/3_scan.log $$(ODB_PY) flow/scan.py $$< $$@"
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/3_scan.odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ \
-	  --in $$< $$(FLOW_TCL) flow/place.tcl $$($(1)_FLOORPLAN) $$($(1)_CFG)/place.cfg \
+	  --in $$< $$(FLOW_TCL) flow/place.tcl $$($(1)_CFG)/floorplan.cfg $$($(1)_PLAN_CFG) $$($(1)_CFG)/place.cfg \
 	       constraints/$(2).func.sdc $$($(1)_VIEWS) \
-	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/place.cfg' INPUT=$$< OUTPUT=$$@ \
+	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/place.cfg $$($(1)_PLAN_CFG)' INPUT=$$< OUTPUT=$$@ \
 	         $$(RUN) $$($(1)_DIR)/logs/4_place.log $$(OPENROAD) flow/place.tcl"
 endef
 
@@ -157,7 +157,7 @@ $$($(1)_DIR)/5_1_cts.odb: $$($(1)_DIR)/4_place.odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ \
 	  --in $$< $$(FLOW_TCL) flow/cts.tcl $$($(1)_CFG)/cts.cfg $$($(3)_CTS_INPUTS) \
 	       constraints/$(2).func.sdc $$($(1)_VIEWS) \
-	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/cts.cfg' INPUT=$$< OUTPUT=$$@ \
+	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/cts.cfg $$($(1)_PLAN_CFG)' INPUT=$$< OUTPUT=$$@ \
 	         TILE_CLOCK=$$(TILE_VIEWS)/vrx_tile_clock_slow.txt \
 	         $$(RUN) $$($(1)_DIR)/logs/5_1_cts.log $$(OPENROAD) flow/cts.tcl"
 
@@ -165,7 +165,7 @@ $$($(1)_DIR)/5_2_groute.odb: $$($(1)_DIR)/5_1_cts.odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ \
 	  --in $$< $$(FLOW_TCL) flow/groute.tcl $$($(1)_CFG)/route.cfg constraints/$(2).func.sdc $$($(1)_VIEWS) \
 	       $$(wildcard $$($(1)_CFG)/tile_diodes.tcl) $$(wildcard $$($(1)_CFG)/port_diodes.tcl) \
-	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/route.cfg' INPUT=$$< OUTPUT=$$@ \
+	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg $$($(1)_PLAN_CFG)' INPUT=$$< OUTPUT=$$@ \
 	         $$(RUN) $$($(1)_DIR)/logs/5_2_groute.log $$(OPENROAD) flow/groute.tcl"
 
 # Before the detailed route, the nets whose global route runs far beyond
@@ -181,7 +181,7 @@ $$($(1)_DIR)/5_3_droute.odb: $$($(1)_DIR)/5_2_groute.odb FORCE
 	         $$(ROUTE_DETOUR) --level $(2) --db $$< --settings $$($(1)_CFG)/route.cfg \
 	           > $$($(1)_DIR)/reports/route_detours.txt 2>&1; status=\$$$$?; \
 	         tail -n 1 $$($(1)_DIR)/reports/route_detours.txt; [ \$$$$status -ne 2 ] || exit 2; \
-	         $$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg)' \
+	         $$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_PLAN_CFG)' \
 	         INPUT=$$< OUTPUT=$$@ $$(RUN) $$($(1)_DIR)/logs/5_3_droute.log $$(OPENROAD) flow/droute.tcl"
 
 # A level with an ECO file repairs its timing on the extracted routes and
@@ -190,7 +190,7 @@ $$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/5_3_droute.odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ \
 	  --in $$< $$(FLOW_TCL) flow/eco.tcl flow/extract.tcl $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) \
 	       constraints/$(2).func.sdc $$($(1)_VIEWS) \
-	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO)' \
+	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_PLAN_CFG)' \
 	         INPUT=$$< OUTPUT=$$@ $$(RUN) $$($(1)_DIR)/logs/5_4_eco.log $$(OPENROAD) flow/eco.tcl"
 
 # A level with a second ECO file runs the stage again on the first one's
@@ -199,7 +199,7 @@ $$($(1)_DIR)/5_5_eco2.odb: $$($(1)_DIR)/5_4_eco.odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ \
 	  --in $$< $$(FLOW_TCL) flow/eco.tcl flow/extract.tcl $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2) \
 	       constraints/$(2).func.sdc $$($(1)_VIEWS) \
-	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2)' \
+	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2) $$($(1)_PLAN_CFG)' \
 	         INPUT=$$< OUTPUT=$$@ $$(RUN) $$($(1)_DIR)/logs/5_5_eco2.log $$(OPENROAD) flow/eco.tcl"
 
 # A third ECO file runs the stage once more on the second pass's database,
@@ -208,7 +208,7 @@ $$($(1)_DIR)/5_6_eco3.odb: $$($(1)_DIR)/5_5_eco2.odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ \
 	  --in $$< $$(FLOW_TCL) flow/eco.tcl flow/extract.tcl $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2) $$($(1)_ECO3) \
 	       constraints/$(2).func.sdc $$($(1)_VIEWS) \
-	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2) $$($(1)_ECO3)' \
+	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2) $$($(1)_ECO3) $$($(1)_PLAN_CFG)' \
 	         INPUT=$$< OUTPUT=$$@ $$(RUN) $$($(1)_DIR)/logs/5_6_eco3.log $$(OPENROAD) flow/eco.tcl"
 
 # A fourth ECO file runs flow/eco_limits.tcl on the third pass's database: it
@@ -217,13 +217,13 @@ $$($(1)_DIR)/5_7_eco4.odb: $$($(1)_DIR)/5_6_eco3.odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ \
 	  --in $$< $$(FLOW_TCL) flow/eco_limits.tcl flow/extract.tcl $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2) $$($(1)_ECO3) $$($(1)_ECO4) \
 	       constraints/$(2).func.sdc $$($(1)_VIEWS) \
-	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2) $$($(1)_ECO3) $$($(1)_ECO4)' \
+	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_ECO) $$($(1)_ECO2) $$($(1)_ECO3) $$($(1)_ECO4) $$($(1)_PLAN_CFG)' \
 	         INPUT=$$< OUTPUT=$$@ $$(RUN) $$($(1)_DIR)/logs/5_7_eco4.log $$(OPENROAD) flow/eco_limits.tcl"
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/$$($(1)_ROUTED).odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.spef \
 	  --in $$< $$(FLOW_TCL) flow/final.tcl $$($(1)_CFG)/route.cfg constraints/$(2).func.sdc $$($(1)_VIEWS) \
-	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/route.cfg' INPUT=$$< \
+	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg $$($(1)_PLAN_CFG)' INPUT=$$< \
 	         $$(RUN) $$($(1)_DIR)/logs/6_final.log $$(OPENROAD) flow/final.tcl"
 
 # The technology file names its LEFs relative to the DEF's folder, or the
@@ -257,7 +257,7 @@ $(slice_DIR)/6_final.gds: $(SLICE_RAM_GDS)
 define level_report
 .PHONY: $(1)-report
 $(1)-report: $$($(1)_DIR)/4_place.odb
-	@export $$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/gplace.cfg' INPUT=$$< QT_QPA_PLATFORM=offscreen; \
+	@export $$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/gplace.cfg $$($(1)_PLAN_CFG)' INPUT=$$< QT_QPA_PLATFORM=offscreen; \
 	 $$(RUN) $$($(1)_DIR)/logs/report.log $$(OPENROAD) flow/report.tcl
 endef
 
@@ -281,8 +281,8 @@ TILE_PARASITICS   = $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),extract,estimate)
 $(TILE_VIEWS)/vrx_tile.lef: $(tile_DIR)/$(TILE_VIEW_SOURCE).odb FORCE
 	@$(STAMP) $@.stamp --out $@ $(TILE_VIEWS)/vrx_tile_slow.lib $(TILE_VIEWS)/vrx_tile_fast.lib $(TILE_VIEWS)/vrx_tile_typ.lib \
 	    $(TILE_VIEWS)/vrx_tile_clock_slow.txt \
-	  --in $< $(FLOW_TCL) flow/abstract.tcl $(tile_FLOORPLAN) constraints/vrx_tile.func.sdc \
-	  --cmd "export $(tile_ENV) SETTINGS='$(tile_FLOORPLAN)' INPUT=$< VIEWS=$(TILE_VIEWS) PARASITICS=$(TILE_PARASITICS); \
+	  --in $< $(FLOW_TCL) flow/abstract.tcl flow/vrx_tile/floorplan.cfg $(tile_PLAN_CFG) constraints/vrx_tile.func.sdc \
+	  --cmd "export $(tile_ENV) SETTINGS='flow/vrx_tile/floorplan.cfg $(tile_PLAN_CFG)' INPUT=$< VIEWS=$(TILE_VIEWS) PARASITICS=$(TILE_PARASITICS); \
 	         for corner in slow fast typ; do \
 	           CORNER=\$$corner $(RUN) $(tile_DIR)/logs/5_views_\$$corner.log $(OPENROAD) flow/abstract.tcl; \
 	         done"
@@ -306,7 +306,7 @@ ci-flow: tile-gplace tile-ci-checks check-floorplan check-floorplan-selftest
 
 define ci_checks
 $(1)-ci-checks: $$($(1)_DIR)/3_gplace.odb
-	@export $$($(1)_ENV) SETTINGS='$$($(1)_FLOORPLAN) $$($(1)_CFG)/gplace.cfg' INPUT=$$<; \
+	@export $$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/gplace.cfg $$($(1)_PLAN_CFG)' INPUT=$$<; \
 	 for mode in func shift; do \
 	   MODE_SDC=constraints/$(2).$$$$mode.sdc $$(RUN) $$($(1)_DIR)/logs/ci_checks_$$$$mode.log $$(OPENROAD) flow/ci_checks.tcl \
 	     || { cat $$($(1)_DIR)/reports/ci_checks_$$$$mode.txt; exit 1; }; \
@@ -318,16 +318,16 @@ $(eval $(call ci_checks,tile,vrx_tile))
 $(eval $(call ci_checks,slice,vrx_slice))
 
 check-floorplan: $(tile_DIR)/3_scan.odb
-	@$(CHECK_FLOORPLAN) --level vrx_tile --db $< --settings $(tile_FLOORPLAN) --pins $(TILE_PIN_VIEW)
+	@$(CHECK_FLOORPLAN) --level vrx_tile --db $< --settings flow/vrx_tile/floorplan.cfg $(tile_PLAN_CFG) --pins $(TILE_PIN_VIEW)
 
 slice-check-floorplan: $(slice_DIR)/4_place.odb
-	@$(CHECK_FLOORPLAN) --level vrx_slice --db $< --settings $(slice_FLOORPLAN)
+	@$(CHECK_FLOORPLAN) --level vrx_slice --db $< --settings flow/vrx_slice/floorplan.cfg $(slice_PLAN_CFG)
 
 # A check must be seen to fail. Each case names a bad input, which the check
 # must reject with the message given.
 check-floorplan-selftest: $(tile_DIR)/3_scan.odb
 	@for case in tests/cases/floorplan/*.case; do \
-	  settings='$(tile_FLOORPLAN)'; pins=$(TILE_PIN_VIEW); source $$case; \
+	  settings='flow/vrx_tile/floorplan.cfg $(tile_PLAN_CFG)'; pins=$(TILE_PIN_VIEW); source $$case; \
 	  if $(CHECK_FLOORPLAN) --level vrx_tile --db $< --settings $$settings --pins $$pins > $(tile_DIR)/logs/selftest.log 2>&1; then \
 	    cat $(tile_DIR)/logs/selftest.log; echo "$$case: the check passed a bad input"; exit 1; \
 	  fi; \
@@ -377,7 +377,7 @@ route-detour-selftest: $(DETOUR_SELFTEST_DB)
 CUTLINE_OPTIONS ?= --limit 0.8 --density-limit 0.70
 cutline: $(slice_DIR)/4_place.odb
 	@mkdir -p $(slice_DIR)/reports
-	@$(ODB_PY) scripts/cutline/cutline.py --db $< --settings $(slice_FLOORPLAN) flow/vrx_slice/route.cfg \
+	@$(ODB_PY) scripts/cutline/cutline.py --db $< --settings flow/vrx_slice/floorplan.cfg flow/vrx_slice/route.cfg $(slice_PLAN_CFG) \
 	  --table $(slice_DIR)/reports/cutline.txt $(CUTLINE_OPTIONS)
 
 cutline-selftest: $(slice_DIR)/4_place.odb
@@ -389,7 +389,7 @@ cutline-selftest: $(slice_DIR)/4_place.odb
 TRIAL_DIR ?= $(slice_DIR)/trial
 .PHONY: groute-trial
 groute-trial: $(slice_DIR)/4_place.odb
-	@export $(slice_ENV) SETTINGS='$(slice_FLOORPLAN) flow/vrx_slice/route.cfg' INPUT=$< TRIAL_DIR=$(TRIAL_DIR); \
+	@export $(slice_ENV) SETTINGS='flow/vrx_slice/floorplan.cfg flow/vrx_slice/route.cfg $(slice_PLAN_CFG)' INPUT=$< TRIAL_DIR=$(TRIAL_DIR); \
 	 $(RUN) $(slice_DIR)/logs/groute_trial.log $(OPENROAD) scripts/cutline/groute_trial.tcl
 
 # -----------------------------------------------------------------------------
@@ -430,7 +430,7 @@ scan-sim-selftest: $(tile_DIR)/4_place.odb
 	  netlist=; chains=; edit=; options=; source $$case; name=$$(basename $$case .case); log=$(SCAN_CASES)/$$name.log; \
 	  if [ -n "$$edit" ]; then \
 	    $(ODB_PY) $$edit $< $(SCAN_CASES)/4_place_$$name.odb > $$log 2>&1 && \
-	    $(CHECK_FLOORPLAN) --level vrx_tile --db $(SCAN_CASES)/4_place_$$name.odb --settings $(tile_FLOORPLAN) >> $$log 2>&1; \
+	    $(CHECK_FLOORPLAN) --level vrx_tile --db $(SCAN_CASES)/4_place_$$name.odb --settings flow/vrx_tile/floorplan.cfg $(tile_PLAN_CFG) >> $$log 2>&1; \
 	  else \
 	    $(SCAN_SHIFT) $$options --netlist $$netlist --chains $$chains --work $(SCAN_CASES)/$$name > $$log 2>&1; \
 	  fi && { cat $$log; echo "$$case: the check passed a bad input"; exit 1; }; \
@@ -494,11 +494,11 @@ SLICE_LAYOUT_ODB ?= $(slice_DIR)/$(LAYOUT_STAGE).odb
 SLICE_LAYOUT_GDS ?= $(slice_DIR)/$(LAYOUT_STAGE).gds
 
 TILE_LAYOUT_CHECKS = \
-  "$(ODB_PY) $(LAYOUT_CHECKS)/utilization.py --level vrx_tile --db $(tile_DIR)/4_place.odb --final-db $(TILE_LAYOUT_ODB) --settings $(tile_FLOORPLAN)" \
+  "$(ODB_PY) $(LAYOUT_CHECKS)/utilization.py --level vrx_tile --db $(tile_DIR)/4_place.odb --final-db $(TILE_LAYOUT_ODB) --settings flow/vrx_tile/floorplan.cfg $(tile_PLAN_CFG)" \
   "$(KLAYOUT_PY) $(LAYOUT_CHECKS)/topmetal2.py --level vrx_tile --gds $(TILE_LAYOUT_GDS)"
 SLICE_LAYOUT_CHECKS = \
-  "$(ODB_PY) $(LAYOUT_CHECKS)/utilization.py --level vrx_slice --db $(slice_DIR)/4_place.odb --final-db $(SLICE_LAYOUT_ODB) --settings $(slice_FLOORPLAN)" \
-  "$(ODB_PY) $(LAYOUT_CHECKS)/channels.py --db $(SLICE_LAYOUT_ODB) --settings $(slice_FLOORPLAN)" \
+  "$(ODB_PY) $(LAYOUT_CHECKS)/utilization.py --level vrx_slice --db $(slice_DIR)/4_place.odb --final-db $(SLICE_LAYOUT_ODB) --settings flow/vrx_slice/floorplan.cfg $(slice_PLAN_CFG)" \
+  "$(ODB_PY) $(LAYOUT_CHECKS)/channels.py --db $(SLICE_LAYOUT_ODB) --settings flow/vrx_slice/floorplan.cfg $(slice_PLAN_CFG)" \
   "$(ODB_PY) $(LAYOUT_CHECKS)/tile_tracks.py --db $(SLICE_LAYOUT_ODB)" \
   "$(KLAYOUT_PY) $(LAYOUT_CHECKS)/topmetal2.py --level vrx_slice --gds $(SLICE_LAYOUT_GDS)" \
   "$(KLAYOUT_PY) $(LAYOUT_CHECKS)/macro_cells.py --gds $(SLICE_LAYOUT_GDS) --kit-gds $(SLICE_RAMS:%=$(SRAM)/gds/%.gds)"
