@@ -4,6 +4,7 @@
 
 import math
 import os
+import re
 import sys
 
 import odb
@@ -171,30 +172,42 @@ def cone(flop, members, depth):
     return found
 
 
+row_pieces = {}
+for piece in block.getRows():
+    box = piece.getBBox()
+    row_pieces.setdefault(row_of(box.yMin()), []).append((box.xMin(), box.xMax()))
+
+
+def on_row(x, row, width):
+    return any(low <= x and x + width <= high for low, high in row_pieces.get(row, ()))
+
+
 class Window:
     """The free rows of one bit window in one channel, filled west to east."""
 
-    def __init__(self, low, high, west, east):
+    def __init__(self, low, high, west, east, spill=1):
         first = row_of(low + row_height // 2)
         last = row_of(high - row_height // 2)
         self.rows = list(range(first, last + 1))
         self.west, self.east = snap_x(west), east
+        self.spill = spill
         self.spills = 0
 
     def put(self, cell, near_y):
         width = cell.getMaster().getWidth() + spare_sites * site_width
         order = sorted(self.rows, key=lambda row: abs(core.yMin() + row * row_height + row_height // 2 - near_y))
-        spare = [order[-1] + 1, order[0] - 1] if len(order) == 1 else [max(self.rows) + 1, min(self.rows) - 1]
+        spare = [row for step in range(1, self.spill + 1) for row in (max(self.rows) + step, min(self.rows) - step)]
         for row in order + spare:
             x = self.west
-            while x + width <= self.east and not free((x, core.yMin() + row * row_height, x + width,
-                                                         core.yMin() + (row + 1) * row_height)):
+            while x + width <= self.east and not (on_row(x, row, width) and free(
+                    (x, core.yMin() + row * row_height, x + width, core.yMin() + (row + 1) * row_height))):
                 x += site_width
             if x + width <= self.east:
                 self.spills += row not in self.rows
                 put(cell, x, row)
                 return
-        sys.exit(f"no room for {cell.getName()} in its bit window")
+        sys.exit(f"no room for {cell.getName()} in its bit window (rows {min(self.rows)} to {max(self.rows)}, "
+                 f"x {plan.microns(self.west):.2f} to {plan.microns(self.east):.2f} um)")
 
 
 def east_limit(ram):
@@ -213,7 +226,7 @@ def pin_y(ram, name):
 
 def slice_cells(rams, tile, host_channel, feeder_own):
     """Place the bit slices; returns counts by kind."""
-    counts = {"capture": 0, "pin": 0, "select": 0, "feeder": 0, "host": 0, "spilled": 0}
+    counts = {"capture": 0, "pin": 0, "select": 0, "feeder": 0, "host": 0, "sample": 0, "spilled": 0}
     reach = plan.dbu(cfg.number("BIT_WINDOW")) // 2
     depth = int(cfg.number("BIT_CONE_DEPTH"))
     nets = {net.getName().replace("\\", ""): net for net in block.getNets()}
@@ -257,18 +270,32 @@ def slice_cells(rams, tile, host_channel, feeder_own):
                 counts["feeder"] += 1
                 counts["select"] += len(logic)
 
-        # The host's registers of this bit, found by the names of their nets
-        for stem in cfg.words("BIT_HOST_NETS"):
-            net = nets.get(f"{stem}[{bit}]")
+
+    # The host's registers, found by the names of their nets. A stem with
+    # a width of 32 holds 32-bit words, which fill the lower and the upper
+    # half of the RAM word in turn.
+    host = cfg.values.get("BIT_HOST_NETS", "").split()
+    for stem, width in zip(host[0::2], (int(word) for word in host[1::2])):
+        found = 0
+        for name, net in nets.items():
+            match = re.fullmatch(re.escape(stem) + r"\[(\d+)\]", name)
+            if not match:
+                continue
+            index = int(match[1])
+            bit = index // width % (64 // width) * width + index % width
             source = driver_of(net)
             if source is None or not source.getInst().getMaster().isSequential():
-                sys.exit(f"no register drives {stem}[{bit}]")
+                sys.exit(f"no register drives {name}")
             flop = source.getInst()
             logic = cone(flop, {flop}, depth)
             for cell in [flop] + logic:
                 windows[host_channel, bit].put(cell, pin_y(rams[host_channel], f"A_DOUT[{bit}]"))
             counts["host"] += 1
             counts["select"] += len(logic)
+            found += 1
+        if not found:
+            sys.exit(f"no net {stem}[...] in the netlist")
+
     # Address and strobe registers beside their pins, between the bit halves
     for index, ram in enumerate(rams):
         pins = [iterm for iterm in ram.getITerms()
@@ -282,6 +309,24 @@ def slice_cells(rams, tile, host_channel, feeder_own):
                 window.put(source.getInst(), pin_y(ram, iterm.getMTerm().getName()))
                 counts["pin"] += 1
         windows[index, "control"] = window
+    # The first tile's sample registers on the straight line from the west
+    # pins, spread over the channels of BIT_SAMPLE_CHANNELS
+    channels = [int(word) for word in cfg.values.get("BIT_SAMPLE_CHANNELS", "").split()]
+    for bit in range(168 if channels else 0):
+        pin = tile.findITerm(f"smp_in_data[{bit}]")
+        source = driver_of(pin.getNet())
+        if source is None or not source.getInst().getMaster().isSequential():
+            sys.exit(f"no register drives the first tile's smp_in_data[{bit}]")
+        flop = source.getInst()
+        box = pin.getBBox()
+        y = (box.yMin() + box.yMax()) // 2
+        ram = rams[channels[bit % len(channels)]]
+        window = Window(y - reach, y + reach, ram.getBBox().xMax() + row_halo, east_limit(ram), spill=12)
+        for cell in [flop] + cone(flop, {flop}, depth):
+            window.put(cell, y)
+        counts["sample"] += 1
+        windows["sample", bit] = window
+
     counts["spilled"] = sum(window.spills for window in windows.values())
     return counts
 
