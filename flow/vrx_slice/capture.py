@@ -194,6 +194,8 @@ class Window:
         self.spills = 0
 
     def put(self, cell, near_y):
+        if cell.getPlacementStatus() == "FIRM":
+            return
         width = cell.getMaster().getWidth() + spare_sites * site_width
         order = sorted(self.rows, key=lambda row: abs(core.yMin() + row * row_height + row_height // 2 - near_y))
         spare = [row for step in range(1, self.spill + 1) for row in (max(self.rows) + step, min(self.rows) - step)]
@@ -283,12 +285,17 @@ def slice_cells(rams, tile, host_channel, feeder_own):
                 continue
             index = int(match[1])
             bit = index // width % (64 // width) * width + index % width
-            source = driver_of(net)
+            # through the buffer or inverter that synthesis may leave behind it
+            source, passed = driver_of(net), []
+            while source is not None and len(passed) < 2 and not source.getInst().getMaster().isSequential() \
+                    and len([pin for pin in source.getInst().getITerms() if pin.isInputSignal()]) == 1:
+                passed.append(source.getInst())
+                source = driver_of(next(pin for pin in source.getInst().getITerms() if pin.isInputSignal()).getNet())
             if source is None or not source.getInst().getMaster().isSequential():
                 sys.exit(f"no register drives {name}")
             flop = source.getInst()
             logic = cone(flop, {flop}, depth)
-            for cell in [flop] + logic:
+            for cell in [flop] + passed + logic:
                 windows[host_channel, bit].put(cell, pin_y(rams[host_channel], f"A_DOUT[{bit}]"))
             counts["host"] += 1
             counts["select"] += len(logic)
