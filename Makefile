@@ -137,9 +137,10 @@ SLICE_CTS_INPUTS  = flow/vrx_slice/trunk.tcl $(TILE_VIEWS)/vrx_tile_clock_slow.t
 
 define level_backend
 $(1)_ECO    := $$(wildcard $$($(1)_CFG)/eco.cfg)
-$(1)_ECO2   := $$(wildcard $$($(1)_CFG)/eco2.cfg)
-$(1)_ECO3   := $$(wildcard $$($(1)_CFG)/eco3.cfg)
-$(1)_ECO4   := $$(wildcard $$($(1)_CFG)/eco4.cfg)
+# A level without a later ECO file takes its plan's, PLAN_eco2.cfg and so on.
+$(1)_ECO2   := $$(or $$(wildcard $$($(1)_CFG)/eco2.cfg),$$(wildcard $$($(1)_CFG)/$$(PLAN)_eco2.cfg))
+$(1)_ECO3   := $$(or $$(wildcard $$($(1)_CFG)/eco3.cfg),$$(wildcard $$($(1)_CFG)/$$(PLAN)_eco3.cfg))
+$(1)_ECO4   := $$(or $$(wildcard $$($(1)_CFG)/eco4.cfg),$$(wildcard $$($(1)_CFG)/$$(PLAN)_eco4.cfg))
 $(1)_ROUTED := $$(if $$($(1)_ECO),$$(if $$($(1)_ECO2),$$(if $$($(1)_ECO3),$$(if $$($(1)_ECO4),5_7_eco4,5_6_eco3),5_5_eco2),5_4_eco),5_3_droute)
 
 .PHONY: $(1)-cts $(1)-groute $(1)-droute $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-eco4 $(1)-final $(1)-gds
