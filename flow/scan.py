@@ -15,6 +15,7 @@ LOCKUP      = "sg13g2_dllrq_1"
 TIE_HIGH    = "sg13g2_tiehi"
 SCAN_FLOP   = re.compile(r"^sg13g2_sdf")
 BUFFER      = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERTER    = re.compile(r"^sg13g2_inv_")
 TIE         = re.compile(r"^sg13g2_tie(hi|lo)$")
 CLOCK_GATE  = {"CLK", "GCLK"}
 
@@ -66,19 +67,21 @@ def buffered(net):
 # -----------------------------------------------------------------------------
 # Clock domains
 # -----------------------------------------------------------------------------
-# A flop's domain is the port its clock comes from, through buffers and clock
-# gates. An inverter on the way would turn a flop into a falling-edge one,
-# which no chain here expects.
+# A flop's domain is the port its clock comes from, through buffers, clock
+# gates and inverters. A flop behind an odd number of inverters launches on
+# the falling edge.
 roots = {}
 
 
 def clock_root(net):
-    seen = []
+    """The clock's port and root net, and whether the net is inverted from the port."""
+    seen, inversions = [], 0
     while True:
         if net.getId() in roots:
-            root = roots[net.getId()]
+            root, inverted = roots[net.getId()]
+            inversions += inverted
             break
-        seen.append(net)
+        seen.append((net, inversions))
         port = input_port(net)
         if port is not None:
             root = (port.getName(), buffered(net))
@@ -92,12 +95,15 @@ def clock_root(net):
             net = inst.findITerm("CLK").getNet()
         elif BUFFER.match(inst.getMaster().getName()):
             net = single_io(inst)[0].getNet()
+        elif INVERTER.match(inst.getMaster().getName()):
+            net = single_io(inst)[0].getNet()
+            inversions += 1
         else:
             fail(f"clock net {net.getName()} is driven by {inst.getName()} ({inst.getMaster().getName()}), "
-                 "which is neither a buffer nor a clock gate")
-    for net in seen:
-        roots[net.getId()] = root
-    return root
+                 "which is neither a buffer, an inverter nor a clock gate")
+    for net, passed in seen:
+        roots[net.getId()] = (root, (inversions - passed) % 2)
+    return root, inversions % 2
 
 
 flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
@@ -113,7 +119,12 @@ for flop in flops:
     if flop.findITerm("SCE").getNet() is None:
         fail(f"{flop.getName()} has no scan enable")
 
-domain = {flop.getId(): clock_root(flop.findITerm("CLK").getNet()) for flop in flops}
+domain, falling = {}, set()
+for flop in flops:
+    root, inverted = clock_root(flop.findITerm("CLK").getNet())
+    domain[flop.getId()] = root
+    if inverted:
+        falling.add(flop.getId())
 clock_ports = sorted({root[0] for root in domain.values()})
 
 # -----------------------------------------------------------------------------
@@ -392,10 +403,10 @@ else:
     # -------------------------------------------------------------------------
     # Top: west segments, the tile row, the east strip, and the AHB chain
     # -------------------------------------------------------------------------
-    clocks = {clock_root(tile.findITerm("core_clk").getNet())[0] for tile in tiles}
+    clocks = {clock_root(tile.findITerm("core_clk").getNet())[0][0] for tile in tiles}
     if len(clocks) != 1:
         fail(f"tiles are clocked from {', '.join(sorted(clocks))}")
-    core_root = clock_root(tiles[0].findITerm("core_clk").getNet())
+    core_root = clock_root(tiles[0].findITerm("core_clk").getNet())[0]
     core_port = core_root[0]
     other = [port for port in clock_ports if port != core_port]
     if len(other) > 1:
@@ -404,8 +415,10 @@ else:
     row_east = max(tile.getBBox().xMax() for tile in tiles)
     middle = (row_west + row_east) // 2
     core_flops = [flop for flop in flops if domain[flop.getId()][0] == core_port]
-    west = [flop for flop in core_flops if position(flop)[0] < middle]
-    east = [flop for flop in core_flops if position(flop)[0] >= middle]
+    west = [flop for flop in core_flops if position(flop)[0] < middle and flop.getId() not in falling]
+    east = [flop for flop in core_flops if position(flop)[0] >= middle and flop.getId() not in falling]
+    # Falling-edge flops end each west segment, just before its lockup latch
+    late = [flop for flop in core_flops if flop.getId() in falling]
 
     starts = [chain_start(scan_ins[index], f"scan_in{index}") for index in range(chains)]
     ends = [chain_end(scan_outs[index], f"scan_out{index}") for index in range(chains)]
@@ -436,9 +449,11 @@ else:
         passes.append(names)
 
     west_bands = split_balanced(west, [0] * chains, key=lambda flop: position(flop)[1])
-    east_bands = split_balanced(east, [len(band) for band in west_bands], key=lambda flop: position(flop)[1])
+    late_bands = split_balanced(late, [len(band) for band in west_bands], key=lambda flop: position(flop)[1])
+    east_bands = split_balanced(east, [len(band) + len(more) for band, more in zip(west_bands, late_bands)],
+                                key=lambda flop: position(flop)[1])
     order = sorted(range(chains), key=lambda index: scan_ins[index].getBBox().yMin())
-    for west_band, east_band, index in zip(west_bands, east_bands, order):
+    for west_band, late_band, east_band, index in zip(west_bands, late_bands, east_bands, order):
         start_net, _ = starts[index]
         tile_in, tile_out = first_tiles[index], last_tiles[index]
         sink, _ = ends[index]
@@ -448,8 +463,12 @@ else:
         # top's last west flop from a tap of the trunk, so a latch open on the
         # low phase gives the hop half a period of hold whatever the skew.
         entry = centre(tile_in.getBBox())
-        ordered_west = order_segment(west_band, centre(scan_ins[index].getBBox()), entry)
+        ordered_late = order_segment(late_band, position(late_band[0]), entry) if late_band else []
+        ordered_west = order_segment(west_band, centre(scan_ins[index].getBBox()),
+                                     position(ordered_late[0]) if ordered_late else entry)
         last = stitch(start_net, ordered_west)
+        last = stitch(output_net(last), ordered_late)
+        ordered_west += ordered_late
         latch = lockup(f"scan_west_lockup{index}", last, core_root[1], (entry[0] - plan.dbu(10), entry[1]))
         link(latch, tile_in)
 
@@ -467,7 +486,8 @@ else:
         rows.append({"from": scan_ins[index].getName(), "to": scan_outs[index].getName(),
                      "flops": len(ordered_west) + len(ordered_east), "tiles": len(passes[index]), "lockups": 1,
                      "wire": wire(points_west) + wire(points_east),
-                     "notes": f"{len(ordered_west)} west, {' '.join(passes[index])}, {len(ordered_east)} east"})
+                     "notes": f"{len(ordered_west)} west ({len(ordered_late)} on the falling edge), "
+                              f"{' '.join(passes[index])}, {len(ordered_east)} east"})
 
     # AHB chain, from its input pin back to its output pin on the same edge
     if other:
@@ -509,6 +529,7 @@ lines += ["",
           f"synchronizer stages    {len(first_stages)} first stages, none at a segment end",
           f"wire estimate          {sum(row['wire'] for row in rows):,.0f} um (Manhattan, pin to pin)"]
 if tiles:
+    lines.append(f"falling-edge flops     {len(falling)}, at the end of the west segments")
     lines.append("Flops are the top's own. Each core chain also runs through the tiles' chains of its index.")
 os.makedirs(os.path.dirname(report_path), exist_ok=True)
 with open(report_path, "w") as handle:

@@ -263,7 +263,8 @@ def slice_cells(rams, tile, host_channel, feeder_own):
             # The first tile's coefficient register of this RAM's bit
             pin = tile.findITerm(f"cof_in_data[{64 * index + bit}]")
             source = driver_of(pin.getNet())
-            if source is not None and source.getInst().getMaster().isSequential():
+            if source is not None and source.getInst().getMaster().isSequential() \
+                    and source.getInst().getPlacementStatus() != "FIRM":
                 flop = source.getInst()
                 target = window if feeder_own else windows[len(rams) - 1, bit]
                 logic = cone(flop, {flop}, depth)
@@ -275,16 +276,18 @@ def slice_cells(rams, tile, host_channel, feeder_own):
 
     # The host's registers, found by the names of their nets. A stem with
     # a width of 32 holds 32-bit words, which fill the lower and the upper
-    # half of the RAM word in turn.
+    # half of the RAM word in turn, from bit 0 or from the bit after @.
     host = cfg.values.get("BIT_HOST_NETS", "").split()
-    for stem, width in zip(host[0::2], (int(word) for word in host[1::2])):
+    for stem, shape in zip(host[0::2], host[1::2]):
+        width, _, offset = shape.partition("@")
+        width, offset = int(width), int(offset or 0)
         found = 0
         for name, net in nets.items():
             match = re.fullmatch(re.escape(stem) + r"\[(\d+)\]", name)
             if not match:
                 continue
             index = int(match[1])
-            bit = index // width % (64 // width) * width + index % width
+            bit = offset + index // width % (64 // width) * width + index % width
             # through the buffer or inverter that synthesis may leave behind it
             source, passed = driver_of(net), []
             while source is not None and len(passed) < 2 and not source.getInst().getMaster().isSequential() \

@@ -39,7 +39,11 @@ proc trunk_buffer {name master x y input output} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
+    set output_pin [$inst findITerm X]
+    if {$output_pin eq "NULL"} {
+        set output_pin [$inst findITerm Y]
+    }
+    $output_pin connect $output
     return $inst
 }
 
@@ -86,6 +90,37 @@ proc build_trunk {} {
     }
     if {[llength $tiles] != 6} {
         error "[llength $tiles] tile clock pins on [$root getName], the plan has 6"
+    }
+
+    # Falling-edge registers
+    # The RAMs' pin registers hang on one inverter in the netlist. It is
+    # replaced by an inverter in each west column, fed by the column's tap,
+    # so that no inverted tree spans the RAM strip.
+    set inverted {}
+    set inverter_master ""
+    set kept {}
+    foreach iterm $logic {
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_inv_} [[$inst getMaster] getName]]} {
+            lappend kept $iterm
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal]} {
+                lappend inverted $load
+            }
+        }
+        set inverter_master [[$inst getMaster] getName]
+        foreach pin [$inst getITerms] {
+            $pin disconnect
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    set logic $kept
+    foreach iterm $inverted {
+        $iterm disconnect
     }
     set tiles [lsort -integer -index 0 $tiles]
     set tile_west [[[[lindex $tiles 0 1] getInst] getBBox] xMin]
@@ -177,7 +212,7 @@ proc build_trunk {} {
     # the margin and a drop, so that each tree is small and each is padded
     # to the same target on its own.
     set east_net [trunk_net clk_east]
-    set west_logic {}
+    set west_logic $inverted
     set east_logic {}
     foreach iterm $logic {
         if {[lindex [$iterm getAvgXY] 1] > $tile_east} {
@@ -220,10 +255,24 @@ proc build_trunk {} {
         }
         set net [trunk_net clk_west$index]
         trunk_buffer clk_west${index}_tap [setting TAP_BUFFER] $x_tap $y_tap $feed $net
+        set falling {}
         foreach iterm $column {
-            $iterm connect $net
+            if {$iterm in $inverted} {
+                lappend falling $iterm
+            } else {
+                $iterm connect $net
+            }
         }
         lappend trees clk_west$index
+        if {[llength $falling]} {
+            lassign [nearest_sink $falling] x_inv y_inv
+            set inverse [trunk_net clk_west${index}_inverse]
+            set inst [trunk_buffer clk_west${index}_inverter $inverter_master $x_inv $y_inv $net $inverse]
+            foreach iterm $falling {
+                $iterm connect $inverse
+            }
+            lappend trees clk_west${index}_inverse
+        }
         incr index
     }
     if {[llength $east_logic]} {
@@ -583,6 +632,11 @@ proc leaf_pins {net} {
                     break
                 }
             }
+        }
+        # The falling-edge registers behind an inverter share their column's
+        # padding and are left out of its arrival.
+        if {$output ne "NULL" && [[$output getMTerm] getName] eq "Y"} {
+            continue
         }
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
             lappend leaves {*}[leaf_pins [$output getNet]]
