@@ -40,6 +40,25 @@ TILE_FAST_LIBS  :=
 TILE_SYNTH_LIBS :=
 
 SLICE_JSON      ?= design.json
+
+# A plan's RTL changes are a patch, flow/vrx_slice/$(PLAN)_rtl.patch, which
+# make applies to copies of the design's files in build/$(PLAN)_rtl. The
+# top is then built from the copies, and $(PLAN)-bench signs off their
+# design and bench steps.
+PLAN_RTL_PATCH := $(if $(PLAN),$(wildcard flow/vrx_slice/$(PLAN)_rtl.patch))
+ifneq ($(PLAN_RTL_PATCH),)
+PLAN_RTL   := build/$(PLAN)_rtl
+SLICE_JSON := $(PLAN_RTL)/design.json
+
+$(PLAN_RTL)/design.json: FORCE
+	@$(STAMP) $@.stamp --out $@ $(PLAN_RTL)/vrx_slice.toml \
+	  --in design.json $(PLAN_RTL_PATCH) $(call design_list,design.json,files) flow/plan_rtl.py signoff/vrx_slice.toml \
+	  --cmd "$(PYTHON) flow/plan_rtl.py design.json $(PLAN_RTL_PATCH) $(PLAN_RTL) signoff/vrx_slice.toml"
+
+.PHONY: $(PLAN)-bench
+$(PLAN)-bench: $(PLAN_RTL)/design.json
+	signoff run $(PLAN_RTL)/vrx_slice.toml --only design,bench --out $(SIGNOFF_OUT)/vrx_slice.$(PLAN)
+endif
 SLICE_RAMS      := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 TILE_VIEWS      := build/vrx_tile/views
 SLICE_MACRO_LEFS = $(SLICE_RAMS:%=$(SRAM)/lef/%.lef) $(TILE_VIEWS)/vrx_tile.lef
@@ -69,7 +88,7 @@ $(1)-gplace:    $$($(1)_DIR)/3_gplace.odb
 $(1)-scan:      $$($(1)_DIR)/3_scan.odb
 $(1)-place:     $$($(1)_DIR)/4_place.odb
 
-$$($(1)_DIR)/1_synth.v: FORCE
+$$($(1)_DIR)/1_synth.v: $$($(3)_JSON) FORCE
 	@$$(STAMP) $$@.stamp --out $$@ \
 	  --in $$($(3)_JSON) $$($(1)_RTL) flow/synth.tcl flow/settings.tcl flow/abc.script $$($(1)_CFG)/synth.cfg \
 	       $$($(3)_SYNTH_LIBS) \
@@ -444,13 +463,13 @@ scan-sim-selftest: $(tile_DIR)/4_place.odb
 # -----------------------------------------------------------------------------
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-checks model-test tile-signoff-ci slice-signoff-ci tile-early slice-early xcheck xcheck-selftest
+.PHONY: ci ci-checks model-test tile-signoff-ci slice-signoff-ci strip-bench-ci tile-early slice-early xcheck xcheck-selftest
 # The top's early check reads the tile's views from its placement, so that
 # the landing checks need not route the tile.
 ci:
 	$(MAKE) -k TILE_VIEW_SOURCE=4_place ci-checks
 
-ci-checks: model-test tile-signoff-ci slice-signoff-ci ci-flow tile-early slice-early xcheck xcheck-selftest \
+ci-checks: model-test tile-signoff-ci slice-signoff-ci strip-bench-ci ci-flow tile-early slice-early xcheck xcheck-selftest \
     tile-scan-sim scan-sim-selftest layout-checks-selftest flat-selftest view-check-selftest
 
 model-test:
@@ -461,6 +480,10 @@ tile-signoff-ci:
 
 slice-signoff-ci:
 	signoff run signoff/vrx_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/vrx_slice.ci
+
+# The strip plan's patched RTL against the same bench
+strip-bench-ci:
+	$(MAKE) PLAN=strip strip-bench
 
 tile-early: $(tile_DIR)/3_gplace.odb
 	signoff run signoff/vrx_tile.toml --early $< --out $(SIGNOFF_OUT)/vrx_tile.early
