@@ -46,6 +46,20 @@ if {[setting ROUTABILITY_DRIVEN]} {
 lappend options {*}[setting GPL_OPTIONS]
 global_placement {*}$options
 
+# With FIXED_FOR_GPLACE the cells that the floorplan stage fixed for the
+# global placer become movable again, so that the later legalizations may
+# shift one that a repair sized up.
+if {[info exists ::cfg(FIXED_FOR_GPLACE)] && [setting FIXED_FOR_GPLACE]} {
+    set released 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+            incr released
+        }
+    }
+    puts "$released cells fixed for global placement released"
+}
+
 estimate_parasitics -placement
 report_design_area
 global_connect
