@@ -249,13 +249,15 @@ clock-tree databases. The table lists the faults that were shown.
 =====  ==========================================================  ========  ===================================================  ====================================================
 Case   Failing case                                                Severity  Fix                                                  Covered by
 =====  ==========================================================  ========  ===================================================  ====================================================
-FR-1   The 69.3 um RAM channels are filled to 50, 63, 73 and 77%   high      Size each channel for its cells after the tree and   A density check by channel in
-       at placement and to 65, 79, 88 and 92% after the tree;                repairs (about 116 um for channel 3), or move logic  scripts/check_floorplan.py (not yet written)
-       two of the five cells that could not be legalised                     out of it
-       (DPL-0036) lie in channel 3. The level's 51.3% averages
-       a sparse south channel
-FR-2   The channel cuts are over capacity before the tree          high      Less traffic between the south channel and the RAM   Cut-line budget of the next candidate
-       (channel 1 at 1.58, 306 nets on 194 tracks)                           channels (specification, section 13.3)
+FR-1   The 69.3 um RAM channels are filled to 50, 63, 73 and 77%   high      Size each channel for its cells after the tree and   The cut-line budget's density by channel, with the
+       at placement and to 65, 79, 88 and 92% after the tree;                repairs (about 116 um for channel 3), or move logic  tree and hold cells estimated (``make cutline``,
+       two of the five cells that could not be legalised                     out of it                                            gate 70%): the strip candidates R56 to R61 reach
+       (DPL-0036) lie in channel 3. The level's 51.3% averages                                                                    0.75 to 1.02 in their fullest channel; R57's tree
+       a sparse south channel                                                                                                     stage failed to legalise 34 cells. Open
+FR-2   The channel cuts are over capacity before the tree          high      Less traffic between the south channel and the RAM   Cut-line budget of R56 to R61: the worst channel
+       (channel 1 at 1.58, 306 nets on 194 tracks)                           channels (specification, section 13.3): the bit-     cut is 1.62 to 2.52, low in channel 0 on the host's
+                                                                             sliced strip of section 16                           path, while the trial routes of R56 and R57 have 0
+                                                                                                                                  and 3 congested gcells against R37's 810. Open
 FR-3   The north margin holds three whole rows, not four: the      low       Add one row (``NORTH_MARGIN`` of 19.78 um) or state  Floorplan of the next candidate
        fourth falls inside the 2.88 um halo above the tiles and              three rows
        RAMs
@@ -291,9 +293,12 @@ RF-1   A link between neighbouring tiles is one net that neither   high      A d
        abstract without antenna areas. In R51's top GDS the                                                                       hand on R53's final top GDS (31 min): no link
        strict antenna deck flagged 140 gate polygons on the                                                                       flagged; three other gates remain (RF-4)
        links, 100 over the ratio of 220 (worst 368.1)
-RF-2   The global router may detour a short net far from its       medium    The first ECO pass splits the net at its driver      R51 and R52 (runs/r19_clean_build.rst); not
-       pins: one net with its loads within 400 um of the driver              on the extraction                                    detected before the detailed route
-       was routed out to 3,022 um (R51), 11.5 ns of setup
+RF-2   The global router may detour a short net far from its       medium    The first ECO pass splits the net at its driver      scripts/route_detour.py before every detailed
+       pins: one net with its loads within 400 um of the driver              on the extraction. Before the detailed route,        route (report route_detours.txt), and its bad
+       was routed out to 3,022 um (R51), 11.5 ns of setup                    every net whose guides exceed three times its pins'  inputs (``make route-detour-selftest``). R54's
+                                                                             half-perimeter and that by more than 500 um is       global routes give 37 such nets at the top and 12
+                                                                             listed; the stage stops only when the check cannot   in the tile, listed and not stopped
+                                                                             run
 RF-3   The fourth ECO stage read ``report_check_types              high      Read the listings with ``-max_count`` from the       R53's second top sign-off: electrical 19 of 19,
        -violators``, which left out ``_24285_/Q`` at 300.9 fF                worst pin on, and buffer every net with a pin        worst load 284.9 fF of 300 (runs/r19_clean_build.rst)
        against 300 fF; sign-off failed it at 301.2 fF (R53)                  within 5% of its limit (commit 2c28679)
@@ -301,4 +306,37 @@ RF-4   A gate inside ``err_ram0`` behind ``A_BIST_ADDR[5]``,       low       Not
        which a tie cell 14 um away holds low, reads an antenna               net would clear it                                   sign-off and the kit's own deck pass it
        ratio of 252.3 in the strict deck, against the 220 that
        may stand; two top gates read 201.3 and 200.2
+=====  ==========================================================  ========  ===================================================  ====================================================
+
+6 Review of the area recovery
+=============================
+
+The plan's section on area recovery after release 1.0 (the specification's
+section 16) was read by one reader with no part in it, who had the
+requirements, the whole plan, the specification as built, the record of R35
+to R37 and the RAM's LEF. The table lists the cases that were shown, with
+the fix and the run that covers each.
+
+=====  ==========================================================  ========  ===================================================  ====================================================
+Case   Failing case                                                Severity  Fix                                                  Covered by
+=====  ==========================================================  ========  ===================================================  ====================================================
+AR-1   At R37's RAM height ``A_DOUT[i]`` lies at 230.7 + 11.24i    high      The tile's pins by the RAMs' bit windows:            The top's floorplan fails when a first-tile
+       um, while the first tile's ``cof_in_data[k]`` pins lie at             ``cof_in_data[64r + i]`` in ``A_DOUT[i]``'s window,  coefficient pin leaves its window (R56 to R61
+       356.2 + 1.26k um, so all 256 coefficient nets jog north-              the samples and error slots below the RAMs and in    passed it); the tile with the new order is not
+       south (a cut in channel 3 at 0.94)                                    the gap, three tracks apart (section 16.2)           signed off: R55, setup -0.254 ns on 6 endpoints.
+                                                                                                                                  Open
+AR-2   The host's bit-sliced data, mask and read-back registers    high      The coefficient RAMs' host registers in channel 0,   R60's budget and trial route: channel 0's cut
+       do not fit the 20 um west strip, and the small RAMs' 144              with a copy of the staging words; the small RAMs     falls to 1.76 with the copy placed in the windows
+       host nets would climb it                                              keep their own at the south-west (strip_rtl.patch)   and the trial route had 90 congested gcells.
+                                                                                                                                  Open
+AR-3   A later clock branch for the pin registers keeps hold only  medium    The pin registers launch on the falling edge         Section 16.5 (margins at both corners); the tree
+       with a delay cell on every RAM input, and uses the whole              (section 16.5); the falling-edge flops end each      stage of R59 (44 hold cells, against 1,894 on RAM
+       skew limit                                                            core chain's west segment, before its lockup latch   inputs in R54); the top bench on the patch (16 of
+                                                                                                                                  16), the scan stitching of R59. Skew not measured
+AR-4   The update engine's element is already 28 nets, each        medium    Its north-south runs are budgeted in channels 2 and  The budget's channel cuts of R56 to R61 (channel 2
+       reaching three heights in ``cof_ram2`` and ``cof_ram3``               3; no output register was added, so an element       at 1.01 to 1.34 in R60); the update runs of the
+                                                                             keeps four steps                                     top bench on the patch pass
+AR-5   A whole-height cut over a RAM reads 0.48 while one bit      medium    Every 11.24 um bit window over each RAM and across   The window rows of ``make cutline``: worst window
+       window is crossed by 15 to 18 nets on about 18.7 tracks               each channel is a cut of its own                     0.69 to 0.95 in R56 to R61; bad inputs in
+                                                                                                                                  tests/cases/cutline (``make cutline-selftest``)
 =====  ==========================================================  ========  ===================================================  ====================================================

@@ -747,3 +747,166 @@ west to its east edge, and through the east strip to ``scan_out[7:0]``. A
 lockup latch ends each tile's segment. The AHB-domain flops form one chain
 from ``scan_ahb_in`` to ``scan_ahb_out``. Clock gates are integrated gates
 whose test enable is ``scan_en``.
+
+16 Bit-sliced RAM strip
+=======================
+
+16.1 Plan
+---------
+
+The outline that routes (section 13.2) misses the die-area goal, and the
+three floorplans on the goal's outline (section 13.3) overflowed the global
+route, because every bus that writes or reads a coefficient RAM started or
+ended in the south channel. A second plan, built with ``make PLAN=strip``,
+puts the top on the goal's outline of 5,733.60 x 1,026.06 um and arranges
+the RAM strip by bit. Its settings are flow/vrx_tile/strip.cfg and
+flow/vrx_slice/strip.cfg, which every stage reads after its own, and its
+RTL changes are flow/vrx_slice/strip_rtl.patch, which make applies to copies
+of the design's files. The released plan stays the default.
+
+The four turned coefficient RAMs are identical and face east, so bit i of
+every RAM has its ``A_DIN``, ``A_DOUT`` and ``A_BM`` pins within one window
+of 11.24 um at the same height: from 1.72 um along the pin edge for bits 0
+to 31, and from 423.08 um for bits 32 to 63, with the address and strobe
+pins between the halves. Each bit of a shared bus then runs east-west on
+Metal5 in its window, and only addresses, enables and selects climb a
+channel.
+
+16.2 Tile pins
+--------------
+
+The tile's west and east pins follow the RAMs' windows, with the RAMs at
+y = 220.08 um at the top, level with the tiles' north edges. The table gives
+the groups from south to north. Pins stay three Metal3 tracks apart, since
+Metal3 is the tile's only horizontal layer; at two tracks the tile's global
+route overflowed.
+
+.. table:: Tile pin groups (tile coordinates)
+   :widths: auto
+
+   =============================================  ===================  =====================================
+   Group                                          Tile y (um)          Reason
+   =============================================  ===================  =====================================
+   ``err_out``, then ``smp_in`` controls and      7.1 to 215.5         The accumulator and the front end
+   ``smp_in_data[29:0]``                                               sit in the south channel
+   ``cof_in_data[64r + i]``, r = 0 to 3           in bit i's window    Straight from ``A_DOUT[i]``
+   ``smp_in_data[77:30]``                         577.6 to 636.7       Between the RAMs' bit halves
+   ``smp_in_data[167:78]``, ``cof_in`` controls,  spare tracks of the  At most three a window
+   ``dcn_in``, ``scan_in``                        windows
+   =============================================  ===================  =====================================
+
+The top's floorplan fails if a coefficient pin of the first tile leaves its
+window, and each ``rx_data`` bit enters the west edge at the height of its
+``smp_in_data`` pin, so that the sample bus also runs straight. The pin
+order is the hand-off view views/vrx_tile_strip.pins.
+
+16.3 Bit slices
+---------------
+
+The floorplan stage places these cells of bit i in its window of the RAM's
+channel before global placement (flow/vrx_slice/capture.py): the capture
+register at ``A_DOUT[i]``, the pin registers of ``A_DIN[i]`` and
+``A_BM[i]`` with the two levels of select logic in front of them, and the
+first tile's sample registers at their pins' heights, spread over channels
+1 and 3. Channel 0 also holds the host's write data, mask and read-back
+registers of the coefficient RAMs. Address and strobe registers stand
+beside their pins between the halves. The cells are fixed for the global
+placer, which ignores region members, and movable again after it.
+
+16.4 RTL of the plan
+--------------------
+
+The patch changes the top's RTL behind unchanged ports, registers, request
+outcomes and port cycle counts. The locked top bench passes on it, with the
+same band of 1,536 cycles and latency of 47 cycles.
+
+- Every RAM pin register launches on the falling edge of ``core_clk``
+  (section 16.5), and the clients issue one cycle later where their reads
+  must reach the RAM at the same edges as before.
+- The capture registers at the coefficient RAMs drive the first tile's
+  coefficient pins, and the feeder requests each word one cycle after its
+  bit loading, so the 256 feeder output registers are removed.
+- The coefficient RAMs take the host's write data and mask from registers
+  of their own, loaded at the start of an access from a copy of the
+  ``MEM_WDATA`` and ``MEM_MASK`` words, and their read-back is registered
+  apart from the small RAMs'. The small RAMs' host path keeps the original
+  registers at the south-west.
+
+The table gives the RAM schedule of the plan. F is the edge at which the
+symbol's first ``frm_symbol`` is taken, C the edge at which the accumulator
+captures an error slot, and B = F + 16 + 32j the start of update burst j.
+
+.. table:: RAM accesses of the plan
+   :widths: auto
+
+   ======================================  =====================  ===============  ==================
+   Access                                  Request after edge     RAM edge         Capture register
+   ======================================  =====================  ===============  ==================
+   Feeder read of word w                   F + 7 + w              F + 8 + w        F + 9 + w
+   ``bits_ram`` read for tone n            F + 6 + 6n             F + 7 + 6n       F + 8 + 6n
+   Accumulator read                        C + 1                  C + 2            C + 3
+   Accumulator write back                  C + 3                  C + 4
+   Update sum read, element e              B + 4e + 1             B + 4e + 2       B + 4e + 3
+   Update factor read, element e           B + 4e + 3             B + 4e + 4       B + 4e + 5
+   Update factor write, element e          B + 4e + 5             B + 4e + 6
+   Update sum clear                        B + 21                 B + 22
+   ======================================  =====================  ===============  ==================
+
+The first tile takes word w from the capture registers from edge F + 9 + w,
+as it took it from the feeder output register before. The write backs of
+the accumulator and of the update engine reach their RAM one edge earlier
+than in the released RTL, with the same data. A host write is committed at a
+falling edge, so a core reset in the half period before it now cuts the
+write, which the interface description allows.
+
+16.5 Hold at the RAM inputs
+---------------------------
+
+The RAM inputs need up to 1.084 ns of hold at the slow corner and 0.421 ns
+at the fast one, and a pin register launched at the RAM's own edge misses by
+up to 0.77 ns and 0.30 ns. About 1,900 hold cells stood at RAM inputs in
+R54. Two clockings were compared for the 964 RAM inputs, with the top's
+derates and uncertainty and the 0.15 ns lead of the 2048x64 clock pins,
+without wire delay. The table gives the smallest margin over every input.
+
+.. table:: RAM input margins (ns)
+   :widths: auto
+
+   ==================================================  ==========  =========  ==========  =========
+   Pin register clock                                  Setup slow  Hold slow  Setup fast  Hold fast
+   ==================================================  ==========  =========  ==========  =========
+   Falling edge, no delay cell                         4.400       4.895      4.855       5.361
+   Branch 0.8 ns late, one delay cell on each input    8.532       0.661      9.376       0.794
+   ==================================================  ==========  =========  ==========  =========
+
+The falling edge is used. It leaves more than 4.4 ns of setup and hold at
+both corners without a delay cell. A later branch keeps 0.66 ns of hold only
+with 964 delay cells (``sg13g2_dlygate4sd3_1``, 0.661 to 0.694 ns at the slow
+corner), takes the whole skew limit between two branches of one tree, and
+takes 0.8 ns of hold from every path into the pin registers. The falling
+edge costs half a period less the 0.34 ns uncertainty on the paths into the
+pin registers, whose longest run from the capture registers through the
+accumulator's and the update engine's saturation and the arbiter's select.
+
+The kit has no falling-edge flop, so synthesis puts one inverter on
+``core_clk`` in front of the pin registers. The clock trunk replaces it by
+one inverter in each west column, fed by the column's tap, so that each
+inverted tree stays in its column and shares the column's padding. Scan
+stitching follows the inverter and ends each core chain's west segment with
+the chain's share of the falling-edge flops, just before the lockup latch
+at the first tile; a falling-edge flop between two rising-edge ones has
+half a period of hold in mode ``shift`` either way.
+
+16.6 Candidates
+---------------
+
+A candidate goes on to global route only when every cut of the budget of
+section 13.3 uses at most 0.8 of its tracks and every channel's cell
+density, with the tree and hold cells estimated, is at most 70%. The budget
+also counts each 11.24 um bit window over each RAM and across each channel
+as a cut of its own, on the Metal5 and Metal3 tracks that run straight
+through it, and it estimates one ``sg13g2_buf_16`` for every four clock
+pins and two ``sg13g2_dlygate4sd3_1`` for every registered RAM input (none
+with falling-edge pin registers). runs/r20_bit_sliced_strip.rst records
+every candidate with its budget, trial global route and, where one was run,
+its tree stage.

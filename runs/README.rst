@@ -125,6 +125,16 @@ record of each run that decided something follows the table.
    R54  2c28679       vrx_slice   ECO limits    n/a        n/a      n/a       n/a          0          n/a          Same make resumed; 4 cloned, 11 buffered
    R54  2c28679       vrx_slice   sign-off      +0.353     0.00     +0.001    n/a          0          445,052 um2  OPEN: die-area goal alone; as R53
    R54  2c28679       flat        flat timing   +0.092     0.00     +0.001    n/a          n/a        n/a          Skew 0.727 ns slow; PASS
+   R55  28b733a       vrx_tile    global route  n/a        n/a      n/a       congested    n/a        n/a          Strip pins two tracks apart
+   R55  b3ed7db       vrx_tile    sign-off      -0.285     n/a      -0.023    0            0          301,380 um2  Strip pins, one ECO pass; FAIL 24
+   R55  b3ed7db       vrx_tile    sign-off      -0.254     n/a      -0.021    0            0          301,880 um2  Four ECO passes; FAIL 26 (slack)
+   R56  eec5bed       vrx_slice   global route  -0.32      -3.81    n/a       0            n/a        350,179 um2  Strip A, trial at placement; 51.9%
+   R57  6eb27a0       vrx_slice   global route  -3.86      -25.76   n/a       3            n/a        349,617 um2  Strip B, trial at placement; 51.9%
+   R57  6eb27a0       vrx_slice   clock tree    n/a        n/a      n/a       n/a          n/a        n/a          DPL-0036 on 34 cells after hold repair
+   R58  3d5e894       vrx_slice   global route  -2.15      -16.91   n/a       69           n/a        349,101 um2  Strip C, trial at placement; 51.8%
+   R59  47799e8       vrx_slice   clock tree    n/a        n/a      n/a       n/a          n/a        366,857 um2  Strip D, falling edge: 44 hold cells
+   R60  905d2f0       vrx_slice   global route  -2.59      -260.1   n/a       94           n/a        350,183 um2  Strip E, whole patch, trial; 51.9%
+   R61  905d2f0       vrx_slice   placement     n/a        n/a      n/a       n/a          n/a        n/a          Strip E2, channels 95/62/65/54
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
@@ -149,3 +159,4 @@ Records
 - r17_fifth_pass.rst: the fifth full pass (R43), the run of release 1.0, to its sign-off
 - r18_sixth_pass.rst: a third ECO pass (R44), and the one-row-pad grid over the turned RAMs with long nets split in the ECO stage (R45)
 - r19_clean_build.rst: clean builds (R49 to R52, R54), the stage for limit misses after the ECO passes, the tile's link diodes with its ECO pass, and the top's sign-off with the stage's margin (R53)
+- r20_bit_sliced_strip.rst: the bit-sliced RAM strip on the goal's outline: the tile with its pins by bit windows (R55) and six top candidates judged by the cut-line budget and the trial route (R56 to R61)

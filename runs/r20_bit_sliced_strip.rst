@@ -1,0 +1,187 @@
+.. ====================================================================
+.. r20_bit_sliced_strip.rst : the bit-sliced RAM strip (R55 to R61)
+.. ====================================================================
+
+###########################################################
+R55 to R61: the bit-sliced RAM strip on the goal's outline
+###########################################################
+
+These runs build the second plan of the specification's section 16
+(``make PLAN=strip``): the tile with its pins by the coefficient RAMs' bit
+windows, and the top on the goal's outline of 5,733.60 x 1,026.06 um with
+each RAM bit's registers in its window. Every top candidate was placed from
+the placed tile's views (``TILE_VIEW_SOURCE=4_place``) in a clone of its
+own, judged by the cut-line budget (``make cutline``) and, as a check of the
+budget, by the trial global route (``make groute-trial``) that R35 to R37
+had. The budget's gate is every cut at most 0.8 of its tracks and every
+channel at most 70% full with the tree and hold cells estimated. No
+candidate passed it, so none went on to the flow's own global route. Two
+went through the tree stage to see how they miss.
+
+R55: the tile with its pins by bit windows
+==========================================
+
+R55 is ``make PLAN=strip -k NUM_CORES=6 tile-signoff`` in a fresh clone,
+made from the flow files of commit b3ed7db: the plan's second to fourth ECO
+passes were added after the first pass had run, whose inputs they leave
+unchanged. The first pin order put the error slots and
+the samples two Metal3 tracks apart under the RAMs, and its global route
+failed:
+
+.. code-block:: text
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 5%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Metal3 is the tile's only horizontal layer, and 305 bus nets ran from
+256 um of edge to the bus registers in the middle half of the tile. At
+three tracks (section 16.2) the global route passed, and sign-off gave,
+after one ECO pass and then after the plan's second to fourth:
+
+.. table:: R55 sign-off of the tile, against R54
+   :widths: auto
+
+   ==============================  ==============  ===================  ===================
+   Figure                          R54             R55, one ECO pass    R55, four passes
+   ==============================  ==============  ===================  ===================
+   Verdict                         PASS 28         FAIL 24              FAIL 26
+   Setup, slow corner              +0.092 ns       -0.285 ns (6)        -0.254 ns (6)
+   Output hold, fast corner        pass            -0.023 ns (4)        -0.021 ns (1)
+   Antenna nets                    0               3                    0
+   Clock fanout over 8             0               1 (16)               0
+   Wire length                     0.984 m         1.086 m              1.088 m
+   Die area                        470,880 um2     470,880 um2          470,880 um2
+   ==============================  ==============  ===================  ===================
+
+The six setup endpoints share one path: an ``sg13g2_a22oi_1`` of the
+feedforward's input select at y = 634 um drives 112 fF to a ``nand3_1`` at
+y = 350 um (1.46 ns of slew). The kit has no larger a22oi, and the ECO's
+buffering of the net failed (``RSZ-0075 makeBufferedNet failed``). The
+select lies between the sample bits that now enter low, in the gap and in
+the windows, and the coefficient bits in the windows. Sign-off's record
+check also fails, because runs/signoff.csv holds the released tile. The
+tile with the new pin order is therefore not signed off, and the top
+candidates below read its placed views.
+
+The candidates
+==============
+
+Every candidate has the goal's outline (5,883,018 um2), four rows above
+the tiles of which three clear the 2.88 um row halo, the RAMs level with the
+tiles, a 96.68 um south channel, one-row supply pads on Metal5 tracks over
+the RAMs (1,460 of 1,868 tracks straight across each), a ``VDD`` strap over
+each RAM's ``VDD!`` band, and the TopMetal1 and Metal5 pitches of R37. The
+bit slices of section 16.3 are placed by the floorplan stage.
+
+- R56, candidate A (commit eec5bed): the bit slices alone, with the
+  released RTL, channels of 79.4, 62.1, 65.5 and 70.3 um, and the host's
+  write data, mask and read-back registers in channel 0.
+- R57, candidate B (commit 6eb27a0): A with the first tile's sample
+  registers fixed at their pins' heights in channels 1 to 3, and a
+  placement density of 0.60 against 0.72.
+- R58, candidate C (commit 3d5e894): B with the host's staging and read
+  registers also in channel 0, widened to 100 um.
+- R59, candidate D: B with the falling-edge part of the RTL alone, the
+  clock trunk's inverted column trees and the scan stitching that follows
+  them (the flow of commit 47799e8). Its RTL, the pin registers and their
+  clients without the feeder and host changes, was a working copy and is
+  not in the repository, so R59 cannot be rebuilt from it. Its figures
+  stand as a check of the falling-edge clocking.
+- R60, candidate E (commit 905d2f0): the plan's whole patch (section 16.4)
+  with the copy of the host's staging words bit-sliced in channel 0.
+- R61, candidate E2: E with ``COF_RAM_CHANNELS = 95 62 65 54`` and
+  ``BIT_SAMPLE_CHANNELS = 1 3``.
+
+The table gives each candidate's budget (``make cutline``; hold cells
+estimated at two a registered RAM input with rising-edge pin registers and
+none with falling-edge ones) and its trial global route at placement. The
+densities are placed and estimated, for channels 0 to 3 and the south
+channel.
+
+.. table:: The candidates' budgets and trial routes
+   :widths: auto
+
+   ======================  ===========  ===========  ===========  ===========  ===========  ===========
+   Figure                  R56 A        R57 B        R58 C        R59 D        R60 E        R61 E2
+   ======================  ===========  ===========  ===========  ===========  ===========  ===========
+   Placed utilization      51.9%        51.9%        51.8%        54.4%        51.9%        n/a
+   Worst bit window        0.95         0.69         0.74         0.69         0.69         0.73
+   Strip cut               0.55         0.57         0.58         0.54         0.48         0.72
+   Worst channel cut       1.63 (ch 0)  1.72 (ch 0)  1.64 (ch 1)  1.62 (ch 0)  1.76 (ch 0)  2.52 (ch 3)
+   Channel 0 density       0.82 / 0.99  0.81 / 0.98  0.81 / 0.96  0.83 / 0.92  0.86 / 0.96  0.74 / 0.82
+   Channel 1 density       0.73 / 0.89  0.77 / 0.94  0.82 / 1.02  0.79 / 0.87  0.69 / 0.75  0.69 / 0.76
+   Channel 2 density       0.75 / 0.92  0.78 / 0.94  0.79 / 0.97  0.79 / 0.87  0.74 / 0.81  0.59 / 0.64
+   Channel 3 density       0.68 / 0.83  0.54 / 0.68  0.61 / 0.76  0.60 / 0.66  0.48 / 0.53  0.70 / 0.79
+   South channel density   0.62 / 0.74  0.58 / 0.68  0.56 / 0.66  0.59 / 0.65  0.58 / 0.64  0.60 / 0.66
+   Trial route, gcells     0            3            67           n/a          90           n/a
+   Trial route, overflow   0            3            69           n/a          94           n/a
+   Trial route, setup WNS  -0.32 ns     -3.86 ns     -2.15 ns     n/a          -2.59 ns     n/a
+   ======================  ===========  ===========  ===========  ===========  ===========  ===========
+
+R35 to R37 gave 2,729, 2,418 and 810 congested gcells in the same trial,
+and their worst channel cut was 1.49 to 1.61. The trial's setup figures are
+taken on the routes before any repair: B's worst path is a long unbuffered
+net of the update engine's address (``_10916_``, 0.52 pF).
+
+.. figure:: img/r57_congestion.png
+   :width: 100%
+
+   R57 (candidate B): congested gcells of the trial route, horizontal in red.
+
+.. figure:: img/r58_congestion.png
+   :width: 100%
+
+   R58 (candidate C): congested gcells of the trial route.
+
+The bit windows and the strip cut stay within 0.8 in every candidate but
+A, whose samples crossed the RAMs at bits 0 to 11 (0.95). The channel cuts
+low in channels 0 and 1 do not, and the channels are too full.
+
+Cause
+=====
+
+The channel cuts count every net with a pin in the channel and pins above
+and below the cut. In A to E about 190 of them at y = 270 um in channel 0
+belong to the host's path: the in-flight write data and mask of the
+coefficient RAMs, which in the released RTL also feed the small RAMs at the
+south (77 nets), the small RAMs' capture bits on their way to the read-back
+select in channel 0 (51), and the staging registers at the register file
+(65). The plan's patch gives the small RAMs their own host registers (R60),
+but placing the copy of the staging words in the windows then made each
+``reg_wdata`` bit climb from window i to window 32 + i, and R60's trial
+route had 90 congested gcells, most of them vertical in channel 0. The trial
+routes of A and B are nearly clean, so the budget's channel cuts overstate
+the router's need, which can cross over a RAM on TopMetal1 or below the
+RAMs in the south channel. The densities, however, decide the tree stage:
+
+- R57 (B) through the tree (``make slice-cts``): the hold repair put in
+  hold cells on the RAM inputs of the full channels, and the legalization
+  failed on 34 cells, hold cells and leaf buffers of ``clk_west1`` among
+  them (``[ERROR DPL-0036] Detailed placement failed``), as R37's global
+  route stage had.
+- R59 (D) through the tree: the trunk built one inverted tree in each of
+  five west columns (26, 288, 282, 226 and 142 falling-edge registers), and
+  the hold repair found 39 endpoints and put in 44 hold cells, where R54's
+  tree stage put in 1,898, 1,894 of them on RAM inputs (31,073 um2). The
+  stage then failed its placement check on one fixed ``sg13g2_a21oi_1`` that
+  the repair had sized up over a fixed neighbour (DPL-0033). The plan now
+  fixes the bit slices for the global placer only (commit cc95eb5).
+
+The falling-edge pin registers raised the placed cell area by 17,000 um2 in
+D (54.4%), the buffers and sizes that the half-period paths into the pin
+registers took at placement. Removing the feeder's 256 output registers in
+E brought it back to 51.9%.
+
+Not run or not checked
+======================
+
+- No candidate went through the flow's global route, detailed route or
+  sign-off, and the flat timing, skew and IR drop of none were measured.
+  The skew of the inverted column trees is not known.
+- R61's trial route and both candidates' tree stages with the final tile's
+  views were not run. D's trial route was not run.
+- The tile's pin order is not signed off (R55), so every top figure rests
+  on the placed tile's abstract.
+- The budget's channel cuts were not compared with the trial routes cut by
+  cut.
+- Mutants and coverage of the plan's RTL: see the runs table.
