@@ -19,10 +19,21 @@ turned R90 at the west end with 129.3 um channels, the error and
 bit-loading RAMs along the south edge under a 160 um channel, and the six
 tiles with their 10 um channels, under the supply grid.
 
+## Releases
+
+| Release | Commit | Run | Verdicts |
+| --- | --- | --- | --- |
+| 1.0 | 577edd0 (first marked at 355b005) | R54 | `vrx_tile` SIGNOFF PASS 28; `vrx_slice` SIGNOFF OPEN on its die-area goal alone; own checks pass but the top's utilization |
+| 1.1 | in progress | R55 to R61 | not released: no candidate of the bit-sliced strip passes its budget yet |
+
+The head still builds release 1.0 by default: `make signoff` without a
+`PLAN` gives release 1.0's floorplan and RTL. Release 1.1's work is the
+plan `PLAN=strip` (specification, section 16), described under Revision
+1.1 below.
+
 ## Release 1.0
 
-Release 1.0 is this revision (it was first marked at commit 355b005, before
-the top had a finished run). Every figure below comes from run R54
+Every figure in this section and in the targets table comes from run R54
 (runs/r19_clean_build.rst): one `make -k -j2 NUM_CORES=8 signoff` in a
 fresh clone, begun in an empty build folder at commit 361f371. Commit
 2c28679 was pulled into the clone before the top's fourth ECO stage began.
@@ -45,7 +56,55 @@ folder.
   +0.092 ns and hold +0.001 ns, with core clock skew of 0.727 ns.
   `make view-check` passed on the hand-off views.
 
-## Open items
+## Revision 1.1
+
+The second plan puts the top on the die-area goal's outline of 5,733.60 x
+1,026.06 um and slices the RAM strip by bit (specification, section 16,
+`make PLAN=strip`). It builds from the committed files: its settings in
+flow/vrx_tile/strip.cfg and flow/vrx_slice/strip.cfg, its RTL changes in
+flow/vrx_slice/strip_rtl.patch, which make applies to copies of rtl/.
+Its figures come from runs R55 to R61 (runs/r20_bit_sliced_strip.rst,
+commits in runs/README.rst).
+
+Done and measured:
+
+- The tile's pins follow the coefficient RAMs' bit windows
+  (views/vrx_tile_strip.pins). Its global route passes at three tracks a
+  pin; its sign-off (R55, four ECO passes) fails on setup only: -0.254 ns on
+  6 endpoints behind one `a22oi_1` on a 112 fF net, and -0.021 ns of
+  output hold on one endpoint. It is not signed off.
+- Each RAM bit's capture and pin registers, with their selects, stand in
+  the bit's window, fixed by the floorplan stage for the global placer.
+  On the goal's outline the top places at 51.8 to 51.9% (R56 to R58,
+  R60). The trial global route at placement gives 0 and 3 congested gcells
+  (R56, R57), against 810 for R37.
+- The patch's RTL launches every RAM pin register on the falling edge, lets
+  the capture registers drive the first tile and gives the coefficient
+  RAMs host registers of their own. The locked top bench passes on it (16
+  of 16, band 1,536 cycles, latency 47), as do design, coverage and
+  mutants (`make strip-bench` for design and bench). The tree stage of
+  R59 added 44 hold cells, where R54's added 1,898, 1,894 of them on RAM
+  inputs.
+- The cut-line budget counts every bit window and each channel's density
+  with the tree and hold cells estimated (`make cutline`, gate 0.8 of
+  every cut and 70% of every channel).
+
+Open:
+
+- No candidate passes the budget's gate. The fullest channel reaches 0.75
+  to 1.02 with the estimates, and the worst channel cut 1.62 to 2.52, low
+  in channel 0 on the host's path. R57's tree stage could not legalise 34
+  cells. No candidate went through the flow's own global route, detailed
+  route or sign-off.
+- The tile with the new pin order is not signed off (above).
+- One mutant of the patch's RTL survives the locked bench: the copy of
+  `MEM_WDATA1` that never loads (survivor 109). The bench writes that word
+  of a coefficient RAM only in stream mode, which takes the register write
+  data directly. The bench is locked, so the miss stands.
+- The skew of the falling-edge column trees and the flat timing of a strip
+  top were not measured.
+
+## Open items of release 1.0
 
 The top's open items (signoff/pending gives each with its run and commit):
 
@@ -79,7 +138,13 @@ Weaknesses that sign-off does not judge, found by the runs named:
 - The global router may detour a short net far from its pins. In R51 and
   R52, one net with its loads within 400 um of the driver was routed out to
   3,022 um, and only the first ECO pass's buffer mended it (11.5 ns of
-  setup). No check looks for such a detour before the detailed route.
+  setup). Before every detailed route, scripts/route_detour.py now lists
+  each net whose guides exceed three times its pins' half-perimeter and that
+  by more than 500 um (limits in each level's route.cfg), in the stage's
+  report route_detours.txt. A listed net does not stop the flow, since
+  R54's signed-off global routes have 37 such nets at the top (25 of them
+  out to the channel between `cof_ram3` and the first tile) and 12 in the
+  tile; the stage stops only when the check cannot run.
 
 runs/README.rst lists every run; runs/r19_clean_build.rst holds R49 to R54.
 doc/integration.rst gives chip integration the block's pins, clocks, resets,
@@ -124,7 +189,7 @@ another run. R53 gave the same figures.
 | tests/cases/ | Vectors and bad inputs written by the project (generated files name their generator) |
 | constraints/ | SDC by level and mode |
 | flow/ | Synthesis, floorplan, pins, macros, power grid, scan, placement, clock tree, routing, ECO, finishing and hand-off stages |
-| scripts/ | The project's own checks (floorplan, layout, flat timing, IR sum, scan shift, four-state reset, hand-off views, cut lines) |
+| scripts/ | The project's own checks (floorplan, layout, flat timing, IR sum, scan shift, four-state reset, hand-off views, cut lines, route detours) |
 | signoff/ | Sign-off configurations, the locked limits and the pending list |
 | views/ | Pin orders of both levels, written by their generators |
 | runs/ | Table and records of implementation runs |
@@ -155,6 +220,15 @@ again; the second and third also add antenna diodes in bounded rounds. A
 fourth stage (flow/eco_limits.tcl, `make slice-eco4`) clones drivers over
 the fanout limit and buffers each net with a pin within 5% of its slew or
 capacitance limit.
+`PLAN=strip` builds the second plan (specification, section 16) in the
+same build folder: each stage reads the plan's strip.cfg after its own
+settings, the top is synthesized from copies of rtl/ with
+flow/vrx_slice/strip_rtl.patch applied (build/strip_rtl), the tile's pin
+view is views/vrx_tile_strip.pins, and the tile takes the plan's second to
+fourth ECO passes. `make PLAN=strip cutline` gives the top's cut-line
+budget and `make PLAN=strip groute-trial` a trial global route of the
+placed top. Without a finished tile, `TILE_VIEW_SOURCE=4_place` lets the top
+read the placed tile's views.
 `make handoff` writes the views for chip integration from the final
 databases and the sign-off runs, and `make view-check` checks them
 (doc/integration.rst, section 12).
@@ -169,7 +243,9 @@ and 36, 46 and 26 for its ECO passes.
 ## Test command
 
 `make ci` runs what the landing checks run: the model's tests; sign-off's
-lock, design, bench, mutant and coverage checks at both levels; the tile flow
+lock, design, bench, mutant and coverage checks at both levels; sign-off's
+design and bench checks on the strip plan's patched RTL (`make
+strip-bench`); the tile flow
 through global placement and scan stitching with its constraint checks; the
 early sign-off of both levels; the floorplan and scan check; the scan shift and
 isolation simulation of the placed tile; the four-state reset check; and the
