@@ -764,6 +764,14 @@ flow/vrx_slice/strip.cfg, which every stage reads after its own, and its
 RTL changes are flow/vrx_slice/strip_rtl.patch, which make applies to copies
 of the design's files. The released plan stays the default.
 
+The channels east of the four RAMs are 79.4, 62.1, 65.5 and 70.3 um wide,
+the west strip 20.2 um and the east strip 44.2 um. The coefficient RAMs
+stand level with the tiles, and the south channel takes the 96.7 um left
+under them. The north margin is 16.82 um, four row heights above the tile
+row, of which three whole rows lie clear of the 2.88 um row halo over the
+tiles and the RAMs. The clock trunk runs in the second row from the core's
+north edge.
+
 The four turned coefficient RAMs are identical and face east, so bit i of
 every RAM has its ``A_DIN``, ``A_DOUT`` and ``A_BM`` pins within one window
 of 11.24 um at the same height: from 1.72 um along the pin edge for bits 0
