@@ -251,13 +251,14 @@ Case   Failing case                                                Severity  Fix
 =====  ==========================================================  ========  ===================================================  ====================================================
 FR-1   The 69.3 um RAM channels are filled to 50, 63, 73 and 77%   high      Size each channel for its cells after the tree and   The cut-line budget's density by channel, with the
        at placement and to 65, 79, 88 and 92% after the tree;                repairs (about 116 um for channel 3), or move logic  tree and hold cells estimated (``make cutline``,
-       two of the five cells that could not be legalised                     out of it                                            gate 70%): the strip candidates R56 to R61 reach
+       two of the five cells that could not be legalised                     out of it                                            gate 70%): the strip candidates R56 to R62 reach
        (DPL-0036) lie in channel 3. The level's 51.3% averages                                                                    0.75 to 1.02 in their fullest channel; R57's tree
        a sparse south channel                                                                                                     stage failed to legalise 34 cells. Open
-FR-2   The channel cuts are over capacity before the tree          high      Less traffic between the south channel and the RAM   Cut-line budget of R56 to R61: the worst channel
-       (channel 1 at 1.58, 306 nets on 194 tracks)                           channels (specification, section 13.3): the bit-     cut is 1.62 to 2.52, low in channel 0 on the host's
-                                                                             sliced strip of section 16                           path, while the trial routes of R56 and R57 have 0
-                                                                                                                                  and 3 congested gcells against R37's 810. Open
+FR-2   The channel cuts are over capacity before the tree          high      Less traffic between the south channel and the RAM   Cut-line budget of R56 to R62: the worst channel
+       (channel 1 at 1.58, 306 nets on 194 tracks)                           channels (specification, section 13.3): the bit-     cut is 1.42 to 2.52, low in channel 0 on the host's
+                                                                             sliced strip of section 16                           path. The trial routes of R56 and R57 have 0 and 3
+                                                                                                                                  congested gcells, but R62's global route after the
+                                                                                                                                  tree has 1,211 there and in the south channel. Open
 FR-3   The north margin holds three whole rows, not four: the      low       Add one row (``NORTH_MARGIN`` of 19.78 um) or state  Floorplan of the next candidate
        fourth falls inside the 2.88 um halo above the tiles and              three rows
        RAMs
@@ -325,14 +326,16 @@ AR-1   At R37's RAM height ``A_DOUT[i]`` lies at 230.7 + 11.24i    high      The
        356.2 + 1.26k um, so all 256 coefficient nets jog north-              the samples and error slots below the RAMs and in    passed it); the tile with the new order is not
        south (a cut in channel 3 at 0.94)                                    the gap, three tracks apart (section 16.2)           signed off: R55, setup -0.254 ns on 6 endpoints.
                                                                                                                                   Open
-AR-2   The host's bit-sliced data, mask and read-back registers    high      The coefficient RAMs' host registers in channel 0,   R60's budget and trial route: channel 0's cut
-       do not fit the 20 um west strip, and the small RAMs' 144              with a copy of the staging words; the small RAMs     falls to 1.76 with the copy placed in the windows
-       host nets would climb it                                              keep their own at the south-west (strip_rtl.patch)   and the trial route had 90 congested gcells.
-                                                                                                                                  Open
+AR-2   The host's bit-sliced data, mask and read-back registers    high      The coefficient RAMs' host registers in channel 0,   R60 and R62: channel 0's cut is 1.76 with the copy
+       do not fit the 20 um west strip, and the small RAMs' 144              with a copy of the staging words; the small RAMs     placed in the windows and 1.42 without; R62's
+       host nets would climb it                                              keep their own at the south-west (strip_rtl.patch)   global route after the tree overflows over
+                                                                                                                                  ``cof_ram0``'s south edge. Open
 AR-3   A later clock branch for the pin registers keeps hold only  medium    The pin registers launch on the falling edge         Section 16.5 (margins at both corners); the tree
-       with a delay cell on every RAM input, and uses the whole              (section 16.5); the falling-edge flops end each      stage of R59 (44 hold cells, against 1,894 on RAM
-       skew limit                                                            core chain's west segment, before its lockup latch   inputs in R54); the top bench on the patch (16 of
-                                                                                                                                  16), the scan stitching of R59. Skew not measured
+       with a delay cell on every RAM input, and uses the whole              (section 16.5); the falling-edge flops end each      stage of R62 (63 hold cells, one at a RAM input,
+       skew limit                                                            core chain's west segment, before its lockup latch   against 1,894 at RAM inputs in R54); the top bench
+                                                                                                                                  on the patch (16 of 16); the scan stitching of R59
+                                                                                                                                  and R62. Open: R62's falling-edge insertion reaches
+                                                                                                                                  4.43 ns, flat skew not measured
 AR-4   The update engine's element is already 28 nets, each        medium    Its north-south runs are budgeted in channels 2 and  The budget's channel cuts of R56 to R61 (channel 2
        reaching three heights in ``cof_ram2`` and ``cof_ram3``               3; no output register was added, so an element       at 1.01 to 1.34 in R60); the update runs of the
                                                                              keeps four steps                                     top bench on the patch pass

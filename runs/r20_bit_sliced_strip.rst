@@ -1,9 +1,9 @@
 .. ====================================================================
-.. r20_bit_sliced_strip.rst : the bit-sliced RAM strip (R55 to R61)
+.. r20_bit_sliced_strip.rst : the bit-sliced RAM strip (R55 to R62)
 .. ====================================================================
 
 ###########################################################
-R55 to R61: the bit-sliced RAM strip on the goal's outline
+R55 to R62: the bit-sliced RAM strip on the goal's outline
 ###########################################################
 
 These runs build the second plan of the specification's section 16
@@ -15,8 +15,8 @@ own, judged by the cut-line budget (``make cutline``) and, as a check of the
 budget, by the trial global route (``make groute-trial``) that R35 to R37
 had. The budget's gate is every cut at most 0.8 of its tracks and every
 channel at most 70% full with the tree and hold cells estimated. No
-candidate passed it, so none went on to the flow's own global route. Two
-went through the tree stage to see how they miss.
+candidate passed it. Three went through the tree stage, and the last also
+through the flow's global route, to see how they miss, as R37 had.
 
 R55: the tile with its pins by bit windows
 ==========================================
@@ -91,6 +91,9 @@ bit slices of section 16.3 are placed by the floorplan stage.
   with the copy of the host's staging words bit-sliced in channel 0.
 - R61, candidate E2: E with ``COF_RAM_CHANNELS = 95 62 65 54`` and
   ``BIT_SAMPLE_CHANNELS = 1 3``.
+- R62, candidate E4: E with the copy of the staging words left to the
+  placer, the plan of commit 98c1d80 (run from cc95eb5 with the
+  ``BIT_HOST_NETS`` that 98c1d80 gives).
 
 The table gives each candidate's budget (``make cutline``; hold cells
 estimated at two a registered RAM input with rising-edge pin registers and
@@ -101,22 +104,22 @@ channel.
 .. table:: The candidates' budgets and trial routes
    :widths: auto
 
-   ======================  ===========  ===========  ===========  ===========  ===========  ===========
-   Figure                  R56 A        R57 B        R58 C        R59 D        R60 E        R61 E2
-   ======================  ===========  ===========  ===========  ===========  ===========  ===========
-   Placed utilization      51.9%        51.9%        51.8%        54.4%        51.9%        n/a
-   Worst bit window        0.95         0.69         0.74         0.69         0.69         0.73
-   Strip cut               0.55         0.57         0.58         0.54         0.48         0.72
-   Worst channel cut       1.63 (ch 0)  1.72 (ch 0)  1.64 (ch 1)  1.62 (ch 0)  1.76 (ch 0)  2.52 (ch 3)
-   Channel 0 density       0.82 / 0.99  0.81 / 0.98  0.81 / 0.96  0.83 / 0.92  0.86 / 0.96  0.74 / 0.82
-   Channel 1 density       0.73 / 0.89  0.77 / 0.94  0.82 / 1.02  0.79 / 0.87  0.69 / 0.75  0.69 / 0.76
-   Channel 2 density       0.75 / 0.92  0.78 / 0.94  0.79 / 0.97  0.79 / 0.87  0.74 / 0.81  0.59 / 0.64
-   Channel 3 density       0.68 / 0.83  0.54 / 0.68  0.61 / 0.76  0.60 / 0.66  0.48 / 0.53  0.70 / 0.79
-   South channel density   0.62 / 0.74  0.58 / 0.68  0.56 / 0.66  0.59 / 0.65  0.58 / 0.64  0.60 / 0.66
-   Trial route, gcells     0            3            67           n/a          90           n/a
-   Trial route, overflow   0            3            69           n/a          94           n/a
-   Trial route, setup WNS  -0.32 ns     -3.86 ns     -2.15 ns     n/a          -2.59 ns     n/a
-   ======================  ===========  ===========  ===========  ===========  ===========  ===========
+   ======================  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+   Figure                  R56 A        R57 B        R58 C        R59 D        R60 E        R61 E2       R62 E4
+   ======================  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+   Placed utilization      51.9%        51.9%        51.8%        54.4%        51.9%        53.1%        52.2%
+   Worst bit window        0.95         0.69         0.74         0.69         0.69         0.73         0.69
+   Strip cut               0.55         0.57         0.58         0.54         0.48         0.72         0.48
+   Worst channel cut       1.63 (ch 0)  1.72 (ch 0)  1.64 (ch 1)  1.62 (ch 0)  1.76 (ch 0)  2.52 (ch 3)  1.42 (ch 0)
+   Channel 0 density       0.82 / 0.99  0.81 / 0.98  0.81 / 0.96  0.83 / 0.92  0.86 / 0.96  0.74 / 0.82  0.80 / 0.90
+   Channel 1 density       0.73 / 0.89  0.77 / 0.94  0.82 / 1.02  0.79 / 0.87  0.69 / 0.75  0.69 / 0.76  0.70 / 0.77
+   Channel 2 density       0.75 / 0.92  0.78 / 0.94  0.79 / 0.97  0.79 / 0.87  0.74 / 0.81  0.59 / 0.64  0.76 / 0.83
+   Channel 3 density       0.68 / 0.83  0.54 / 0.68  0.61 / 0.76  0.60 / 0.66  0.48 / 0.53  0.70 / 0.79  0.50 / 0.55
+   South channel density   0.62 / 0.74  0.58 / 0.68  0.56 / 0.66  0.59 / 0.65  0.58 / 0.64  0.60 / 0.66  0.59 / 0.65
+   Trial route, gcells     0            3            67           n/a          90           n/a          n/a
+   Trial route, overflow   0            3            69           n/a          94           n/a          n/a
+   Trial route, setup WNS  -0.32 ns     -3.86 ns     -2.15 ns     n/a          -2.59 ns     n/a          n/a
+   ======================  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 
 R35 to R37 gave 2,729, 2,418 and 810 congested gcells in the same trial,
 and their worst channel cut was 1.49 to 1.61. The trial's setup figures are
@@ -167,6 +170,45 @@ RAMs in the south channel. The densities, however, decide the tree stage:
   the repair had sized up over a fixed neighbour (DPL-0033). The plan now
   fixes the bit slices for the global placer only (commit cc95eb5).
 
+- R62 (E4) through the tree and the flow's global route (``make
+  slice-groute``): the tree stage legalised every cell and put in 63 hold
+  cells. The global route after the tree ended with 1,211 congested gcells
+  and an overflow of 1,582 (``GRT-0115``), against 0 to 3 in the trial
+  routes at placement: vertical over ``cof_ram0``'s south edge and west of
+  it, horizontal in the south channel under ``cof_ram1``. These are where
+  the budget's worst cut lies (channel 0 at y = 270 um, 319 nets, 1.42),
+  so the budget's channel cuts, not the trial at placement, predicted the
+  route after the tree, which adds the trees, the repairs' buffers and the
+  antenna diodes.
+
+.. figure:: img/r62_congestion.png
+   :width: 100%
+
+   R62: congested gcells of the flow's global route after the tree.
+
+The table gives the hold cells of the tree stage by the pin that each
+serves (``make hold-cells``), R54 against R62.
+
+.. table:: Hold cells of the tree stage by pin class
+   :widths: auto
+
+   =========================================  ===============  ===============
+   Pin class                                  R54              R62
+   =========================================  ===============  ===============
+   2048x64 data, mask, address, strobes       1,027            0
+   256x48 data, mask, address, strobes        682              1 (with scan)
+   256x32 data, mask, address, strobes        185              0
+   Register data                              0                10
+   Scan data                                  4                52
+   All (area)                                 1,898 (31,073)   63 (1,029)
+   =========================================  ===============  ===============
+
+R62's tree has open faults of its own. The root buffer of one inverted
+column tree (``clkbuf_0_clk_west4_inverse``) drives 32 loads against 8, and
+the falling-edge registers' insertion reaches 4.43 ns at the slow corner
+against about 3.2 ns for the RAM clock pins: each inverter hangs below its
+column's padded tap, so the column's padding also delays its inverted tree.
+
 The falling-edge pin registers raised the placed cell area by 17,000 um2 in
 D (54.4%), the buffers and sizes that the half-period paths into the pin
 registers took at placement. Removing the feeder's 256 output registers in
@@ -175,13 +217,20 @@ E brought it back to 51.9%.
 Not run or not checked
 ======================
 
-- No candidate went through the flow's global route, detailed route or
-  sign-off, and the flat timing, skew and IR drop of none were measured.
-  The skew of the inverted column trees is not known.
-- R61's trial route and both candidates' tree stages with the final tile's
-  views were not run. D's trial route was not run.
+- Only R62 went through the flow's global route, and no candidate through
+  a detailed route or sign-off. The flat timing, skew and IR drop of none
+  were measured.
+- R61's and R62's trial routes and D's were not run, and no tree stage ran
+  with the final tile's views.
 - The tile's pin order is not signed off (R55), so every top figure rests
   on the placed tile's abstract.
 - The budget's channel cuts were not compared with the trial routes cut by
   cut.
-- Mutants and coverage of the plan's RTL: see the runs table.
+- The top floorplan's window check was seen to fail once: with the released
+  tile's views, 252 of the first tile's 256 coefficient pins lie outside
+  their windows, and the stage stops.
+- The plan's RTL passed design, bench, coverage and mutants (47 caught, 3
+  equivalent, 2 set aside, 3 survived, of them one new: the copy of
+  ``MEM_WDATA1`` that never loads, survivor 109, which the locked bench
+  cannot see because it writes that word of a coefficient RAM only in
+  stream mode).

@@ -24,7 +24,7 @@ tiles with their 10 um channels, under the supply grid.
 | Release | Commit | Run | Verdicts |
 | --- | --- | --- | --- |
 | 1.0 | 577edd0 (first marked at 355b005) | R54 | `vrx_tile` SIGNOFF PASS 28; `vrx_slice` SIGNOFF OPEN on its die-area goal alone; own checks pass but the top's utilization |
-| 1.1 | in progress | R55 to R61 | not released: no candidate of the bit-sliced strip passes its budget yet |
+| 1.1 | in progress | R55 to R62 | not released: no candidate of the bit-sliced strip passes its budget yet |
 
 The head still builds release 1.0 by default: `make signoff` without a
 `PLAN` gives release 1.0's floorplan and RTL. Release 1.1's work is the
@@ -63,7 +63,7 @@ The second plan puts the top on the die-area goal's outline of 5,733.60 x
 `make PLAN=strip`). It builds from the committed files: its settings in
 flow/vrx_tile/strip.cfg and flow/vrx_slice/strip.cfg, its RTL changes in
 flow/vrx_slice/strip_rtl.patch, which make applies to copies of rtl/.
-Its figures come from runs R55 to R61 (runs/r20_bit_sliced_strip.rst,
+Its figures come from runs R55 to R62 (runs/r20_bit_sliced_strip.rst,
 commits in runs/README.rst).
 
 Done and measured:
@@ -83,8 +83,8 @@ Done and measured:
   RAMs host registers of their own. The locked top bench passes on it (16
   of 16, band 1,536 cycles, latency 47), as do design, coverage and
   mutants (`make strip-bench` for design and bench). The tree stage of
-  R59 added 44 hold cells, where R54's added 1,898, 1,894 of them on RAM
-  inputs.
+  R62 legalised every cell and added 63 hold cells, one of them at a RAM
+  input, where R54's added 1,898, 1,894 of them at RAM inputs.
 - The cut-line budget counts every bit window and each channel's density
   with the tree and hold cells estimated (`make cutline`, gate 0.8 of
   every cut and 70% of every channel).
@@ -92,10 +92,16 @@ Done and measured:
 Open:
 
 - No candidate passes the budget's gate. The fullest channel reaches 0.75
-  to 1.02 with the estimates, and the worst channel cut 1.62 to 2.52, low
+  to 1.02 with the estimates, and the worst channel cut 1.42 to 2.52, low
   in channel 0 on the host's path. R57's tree stage could not legalise 34
-  cells. No candidate went through the flow's own global route, detailed
-  route or sign-off.
+  cells. R62, the plan as committed, went through the tree and the flow's
+  global route, which ended with 1,211 congested gcells (overflow 1,582)
+  over `cof_ram0`'s south edge and in the south channel under `cof_ram1`,
+  where the budget's worst cut lies. No candidate was detail-routed or
+  signed off.
+- R62's tree: the root of one inverted column tree drives 32 loads against
+  8, and the falling-edge registers' insertion reaches 4.43 ns, because
+  each column's inverter hangs below the column's padded tap.
 - The tile with the new pin order is not signed off (above).
 - One mutant of the patch's RTL survives the locked bench: the copy of
   `MEM_WDATA1` that never loads (survivor 109). The bench writes that word
