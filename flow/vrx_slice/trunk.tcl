@@ -264,10 +264,12 @@ proc build_trunk {} {
             }
         }
         lappend trees clk_west$index
+        # The inverter takes the clock ahead of the tap, so that it is padded
+        # to the registers' target on its own.
         if {[llength $falling]} {
             lassign [nearest_sink $falling] x_inv y_inv
             set inverse [trunk_net clk_west${index}_inverse]
-            set inst [trunk_buffer clk_west${index}_inverter $inverter_master $x_inv $y_inv $net $inverse]
+            set inst [trunk_buffer clk_west${index}_inverter $inverter_master $x_inv $y_inv $feed $inverse]
             foreach iterm $falling {
                 $iterm connect $inverse
             }
@@ -551,20 +553,23 @@ proc balance_trunk {} {
     set registers [expr {$latest + [tile_insertion]}]
     set targets {}
     for {set index 0} {[[ord::get_db_block] findNet clk_west$index] ne "NULL"} {incr index} {
-        lappend targets clk_west${index}_tap clk_west$index $registers
+        lappend targets clk_west${index}_tap clk_west$index $registers leaf_arrival
+        if {[[ord::get_db_block] findNet clk_west${index}_inverse] ne "NULL"} {
+            lappend targets clk_west${index}_inverter clk_west${index}_inverse $registers inverted_arrival
+        }
     }
     for {set index 0} {[[ord::get_db_block] findNet clk_ram$index] ne "NULL"} {incr index} {
         set early [ram_early [ram_master clk_ram$index]]
-        lappend targets clk_ram${index}_tap clk_ram$index [expr {$registers - $early}]
+        lappend targets clk_ram${index}_tap clk_ram$index [expr {$registers - $early}] leaf_arrival
     }
     if {[[ord::get_db_block] findInst clk_east_tap] ne "NULL"} {
-        lappend targets clk_east_tap clk_east $registers
+        lappend targets clk_east_tap clk_east $registers leaf_arrival
     }
-    foreach {tap net target} $targets {
-        set before [leaf_arrival $net]
-        pad_to $tap $target [list leaf_arrival $net]
-        puts $handle [format "%-12s target %.3f ns, mean leaf arrival %.3f before, %.3f after" \
-                          $net $target $before [leaf_arrival $net]]
+    foreach {tap net target measure} $targets {
+        set before [$measure $net]
+        pad_to $tap $target [list $measure $net]
+        puts $handle [format "%-20s target %.3f ns, mean leaf arrival %.3f before, %.3f after" \
+                          $net $target $before [$measure $net]]
     }
     close $handle
 }
@@ -658,6 +663,13 @@ proc leaf_arrival {net_name} {
         error "no leaves below $net_name"
     }
     return [expr {$total / $count}]
+}
+
+# The falling-edge registers' mean clock insertion: their clock pins rise
+# half a period after the port's rising edge.
+proc inverted_arrival {net_name} {
+    set half [expr {[get_property [get_clocks [setting TRUNK_CLOCK]] period] / 2}]
+    return [expr {[leaf_arrival $net_name] - $half}]
 }
 
 proc hold_trunk {} {
