@@ -185,6 +185,7 @@ $$($(1)_DIR)/5_2_groute.odb: $$($(1)_DIR)/5_1_cts.odb FORCE
 	@$$(STAMP) $$@.stamp --out $$@ \
 	  --in $$< $$(FLOW_TCL) flow/groute.tcl $$($(1)_CFG)/route.cfg constraints/$(2).func.sdc $$($(1)_VIEWS) \
 	       $$(wildcard $$($(1)_CFG)/tile_diodes.tcl) $$(wildcard $$($(1)_CFG)/port_diodes.tcl) \
+	       $$(wildcard $$($(1)_CFG)/ram_ties.tcl) \
 	  --cmd "$$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg $$($(1)_PLAN_CFG)' INPUT=$$< OUTPUT=$$@ \
 	         $$(RUN) $$($(1)_DIR)/logs/5_2_groute.log $$(OPENROAD) flow/groute.tcl"
 
@@ -270,6 +271,46 @@ $(SLICE_RAM_GDS) &: FORCE
 	  --cmd "$(KLAYOUT_PY) flow/macro_gds.py $(slice_DIR)/macros $(SLICE_RAMS:%=$(SRAM)/gds/%.gds)"
 
 $(slice_DIR)/6_final.gds: $(SLICE_RAM_GDS)
+
+# -----------------------------------------------------------------------------
+# Strict antenna deck
+# -----------------------------------------------------------------------------
+# The kit's antenna deck counts a diode that only a higher metal joins. Its
+# strict copy ('signoff help closing', section ihp-sg13g2) judges each layer
+# with the diodes joined up to that layer, and a cumulative metal ratio up to
+# 220 against the rule's 200 may stand. The edits are checked, since a deck
+# that no longer takes them would pass as the kit's own.
+ANTENNA_DECKS    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_DECK      = build/antenna/strict_antenna.drc
+ANTENNA_THREADS  = 4
+ANTENNA_STANDING = 220
+
+$(STRICT_DECK): FORCE
+	@mkdir -p $(@D)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	     -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $@.partial
+	@grep -q "put('has_diode', 0)" $@.partial && grep -q '{ "d" => diode, var =>' $@.partial \
+	   && grep -q 'area(d) > 0.16 ? 0 : area(' $@.partial && grep -q "^script_dir = '" $@.partial \
+	   || { echo "$@: the kit's antenna.drc no longer takes the strict edits" >&2; exit 1; }
+	@mv $@.partial $@
+
+# The deck exits with 0 when it cannot write its report, so the report is
+# removed first and its reader fails without it.
+define level_antenna
+$(1)_ANTENNA_GDS ?= $$($(1)_DIR)/6_final.gds
+$(1)_ANTENNA_RDB  = $$(abspath $$($(1)_DIR)/reports/antenna_strict.lyrdb)
+
+.PHONY: $(1)-antenna
+$(1)-antenna: $$($(1)_ANTENNA_GDS) $$(STRICT_DECK)
+	@mkdir -p $$(dir $$($(1)_ANTENNA_RDB)); rm -f $$($(1)_ANTENNA_RDB)
+	@$$(RUN) $$($(1)_DIR)/logs/7_antenna.log klayout -b -r $$(STRICT_DECK) -rd input=$$(abspath $$<) -rd topcell=$(2) \
+	   -rd report=$$($(1)_ANTENNA_RDB) -rd threads=$$(ANTENNA_THREADS)
+	@$$(PYTHON) flow/antenna_markers.py --standing $$(ANTENNA_STANDING) \
+	   $$($(1)_ANTENNA_RDB) $$($(1)_DIR)/reports/antenna_strict.txt
+endef
+
+$(eval $(call level_antenna,tile,vrx_tile))
+$(eval $(call level_antenna,slice,vrx_slice))
 
 # -----------------------------------------------------------------------------
 # Reports of the placed levels

@@ -303,10 +303,12 @@ RF-2   The global router may detour a short net far from its       medium    The
 RF-3   The fourth ECO stage read ``report_check_types              high      Read the listings with ``-max_count`` from the       R53's second top sign-off: electrical 19 of 19,
        -violators``, which left out ``_24285_/Q`` at 300.9 fF                worst pin on, and buffer every net with a pin        worst load 284.9 fF of 300 (runs/r19_clean_build.rst)
        against 300 fF; sign-off failed it at 301.2 fF (R53)                  within 5% of its limit (commit 2c28679)
-RF-4   A gate inside ``err_ram0`` behind ``A_BIST_ADDR[5]``,       low       Not fixed. A diode beside the RAM pin on the tie     The strict deck on R53's final top GDS flags it;
-       which a tie cell 14 um away holds low, reads an antenna               net would clear it                                   sign-off and the kit's own deck pass it
-       ratio of 252.3 in the strict deck, against the 220 that
-       may stand; two top gates read 201.3 and 200.2
+RF-4   A gate inside ``err_ram0`` behind ``A_ADDR[4]`` reads an    low       Not fixed in the flow. A diode beside the RAM pin    ``make slice-antenna`` on R54's final top GDS, and
+       antenna ratio of 252.3 in the strict deck, against the 220            cleared it in a trial on R54's final database. Tied  the trials on its database
+       that may stand. Its driver joins the net only over Metal5,            RAM inputs, which R53's reading had blamed, get a    (runs/r19_clean_build.rst); sign-off and the kit's
+       and OpenROAD's check reads 189.7 there, without the RAM's             tie cell beside the pin in the strip plan            own deck pass it. Open
+       own Metal2 behind the pin. Two top gates read 201.3 and               (flow/vrx_slice/ram_ties.tcl)
+       200.2
 =====  ==========================================================  ========  ===================================================  ====================================================
 
 6 Review of the area recovery

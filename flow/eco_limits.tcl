@@ -204,17 +204,21 @@ foreach name $limit_nets {
 # -----------------------------------------------------------------------------
 # Legalisation of the new cells alone
 # -----------------------------------------------------------------------------
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalise_new_cells {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 }
-detailed_placement -max_displacement [setting DETAIL_MAX_DISPLACEMENT]
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+
+legalise_new_cells
 mark "edits"
 
 set finish [list -end_incremental]
@@ -249,33 +253,72 @@ if {[setting ALLOW_CONGESTION]} {
 }
 set route_options [list -droute_end_iter [setting DROUTE_END_ITER] \
                         -or_seed 7 -verbose 1 -output_drc [report_file [setting ECO_TAG]_drc.rpt]]
-set names $touched
-for {set round 1} {$round <= [setting ECO_ANTENNA_ROUNDS]} {incr round} {
-    repair_antennas {*}$antenna_options
-    lassign [new_cell_nets $old_cells] fresh old_cells
-    set names [lsort -unique [concat $names $fresh]]
-    if {![llength $names]} {
-        puts "eco_limits: round $round, no net to route again"
-        break
-    }
-    puts "eco_limits: round $round, [llength $names] nets to route again"
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco_limits: no net $name to route again"
+
+proc route_again {names step} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= [setting ECO_ANTENNA_ROUNDS]} {incr round} {
+        repair_antennas {*}$::antenna_options
+        lassign [new_cell_nets $::old_cells] fresh ::old_cells
+        set names [lsort -unique [concat $names $fresh]]
+        if {![llength $names]} {
+            puts "eco_limits: $step, round $round, no net to route again"
+            break
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        puts "eco_limits: $step, round $round, [llength $names] nets to route again"
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco_limits: no net $name to route again"
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
         }
+        detailed_route {*}$::route_options
+        mark "$step, round $round, detailed route"
+        set handle [open [report_file [setting ECO_TAG]_drc.rpt]]
+        puts "eco_limits: $step, round $round, [regexp -all {violation type:} [read $handle]] router violations"
+        close $handle
+        set names {}
+        if {[check_antennas -report_file [report_file [setting ECO_TAG]_antennas.txt]] == 0} break
     }
-    detailed_route {*}$route_options
-    mark "round $round, detailed route"
-    set handle [open [report_file [setting ECO_TAG]_drc.rpt]]
-    puts "eco_limits: round $round, [regexp -all {violation type:} [read $handle]] router violations"
-    close $handle
-    set names {}
-    if {[check_antennas -report_file [report_file [setting ECO_TAG]_antennas.txt]] == 0} break
+}
+
+route_again $touched limits
+
+# -----------------------------------------------------------------------------
+# Hold on the stage's own extraction
+# -----------------------------------------------------------------------------
+# The clones change clock loads and the buffers change data paths, and no
+# stage after this one repairs hold: R54's top rested on +0.0009 ns after it.
+# The routed result is extracted again, and a hold repair bounded in cells
+# and held to the setup margin runs on it. Its cells are legalised with
+# every other cell locked and their nets routed again.
+if {[setting ECO_FINAL_HOLD_MARGIN] > 0} {
+    set before_hold [file rootname $::env(OUTPUT)]_before_hold.odb
+    save_stage $before_hold
+    set spef_hold [file rootname $::env(OUTPUT)]_hold
+    exec env INPUT=$before_hold SPEF_PREFIX=$spef_hold openroad -no_init -no_splash -exit \
+        [file dirname [info script]]/extract.tcl > [report_file [setting ECO_TAG]_hold_extract.log] 2>@ stderr
+    foreach {corner scale} [setting CORNER_CAPACITANCE] {
+        read_spef -corner $corner ${spef_hold}_$corner.spef
+    }
+    foreach name [setting HELD_PORTS] {
+        unset_case_analysis [get_ports $name]
+    }
+    puts "eco_limits: hold before the repair [sta::format_time [sta::worst_slack_cmd min] 4] ns"
+    global_route -start_incremental
+    repair_timing -hold -hold_margin [setting ECO_FINAL_HOLD_MARGIN] -setup_margin [setting SETUP_MARGIN] \
+        -max_buffer_percent [setting ECO_FINAL_HOLD_CELLS] -max_utilization [setting MAX_UTILIZATION]
+    foreach name [setting HELD_PORTS] {
+        set_case_analysis 0 [get_ports $name]
+    }
+    legalise_new_cells
+    global_route {*}$finish
+    lassign [new_cell_nets $old_cells] fresh ignored
+    puts "eco_limits: hold repair added [llength [lsort -unique $fresh]] nets of new cells"
+    route_again {} hold
 }
 
 if {![design_is_routed]} {

@@ -28,8 +28,10 @@ if {[setting REPAIR_PARASITICS] eq "placement"} {
 # -----------------------------------------------------------------------------
 # Level hooks
 # -----------------------------------------------------------------------------
-if {[setting GROUTE_HOOK] ne "none"} {
-    source $::env(LEVEL_DIR)/[setting GROUTE_HOOK]
+foreach hook [setting GROUTE_HOOK] {
+    if {$hook ne "none"} {
+        source $::env(LEVEL_DIR)/$hook
+    }
 }
 
 # -----------------------------------------------------------------------------

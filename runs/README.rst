@@ -160,5 +160,5 @@ Records
 - r16_fourth_pass.rst: the fourth full pass (R31) with the ECO stage in make, and the trials on its route (R38 to R42)
 - r17_fifth_pass.rst: the fifth full pass (R43), the run of release 1.0, to its sign-off
 - r18_sixth_pass.rst: a third ECO pass (R44), and the one-row-pad grid over the turned RAMs with long nets split in the ECO stage (R45)
-- r19_clean_build.rst: clean builds (R49 to R52, R54), the stage for limit misses after the ECO passes, the tile's link diodes with its ECO pass, and the top's sign-off with the stage's margin (R53)
+- r19_clean_build.rst: clean builds (R49 to R52, R54), the stage for limit misses after the ECO passes, the tile's link diodes with its ECO pass, the top's sign-off with the stage's margin (R53), and the strict antenna deck on R54 with the RAM-tie trials
 - r20_bit_sliced_strip.rst: the bit-sliced RAM strip on the goal's outline: the tile with its pins by bit windows (R55) and seven top candidates judged by the cut-line budget and the trial route, two through the tree and one through the global route (R56 to R62)

@@ -430,7 +430,9 @@ RAM's own wiring and how much the top's was not read. The deck found no
 diode on the net (``has_diode`` 0), so the tie cell's diffusion was not
 counted as one. A diode
 beside the RAM pin on that net would clear it. This was not made, since it
-would mean routing the top again from its global route.
+would mean routing the top again from its global route. The gate's net was
+misread here: it is ``A_ADDR[4]``, not the tie net (section "The strict
+antenna deck on R54, and the RAM ties" below).
 
 R54: a clean build to confirm R53
 =================================
@@ -491,3 +493,93 @@ records, compared record by record). The record run
 (``signoff run ... --record``) on R54 wrote the same runs/signoff.csv as
 R53's, ``make handoff view-check`` passed (``view check: 0 failed``), and
 the picture doc/img/vrx_slice.png was made again from R54's 6_final.
+
+The strict antenna deck on R54, and the RAM ties
+================================================
+
+``make slice-antenna`` and ``make tile-antenna`` run the strict copy of the
+kit's antenna deck on a level's final GDS with four threads. The copy is
+written to build/antenna from the kit's antenna.drc with the edits that
+``signoff help closing`` gives (section ihp-sg13g2), and the target fails on
+any marker over the ratio of 220 that may stand. The markers are listed in
+build/<level>/reports/antenna_strict.txt. On R54's GDS files it gave the
+following results.
+
+=====  ===========  =============================================================
+Level  Time         Markers
+=====  ===========  =============================================================
+tile   2 min 43 s   none
+top    17 min 28 s  24 on 6 gate polygons of 3 gates, 10 over 220, as in R53
+=====  ===========  =============================================================
+
+Cause
+-----
+
+The gate inside ``err_ram0`` at (348.46, 82.42) um is not behind
+``A_BIST_ADDR[5]``, as R53's reading had it, but behind the next pin,
+``A_ADDR[4]``, 1.56 um to the east. Traced layer by layer from the gate in
+R54's GDS, the gate joins 14.6 um2 of Metal2 that leaves the RAM at that
+pin, and then 32.5 um2 of Metal3 that runs east to x = 512 um. That is the
+route of ``net13661`` from the buffer ``wire13662``, whose drain joins the
+net only over a Metal5 hop. Every lower layer is therefore counted without
+a diode: 72.7 on Metal2 and 178.1 on Metal3. The tie net of
+``A_BIST_ADDR[5]`` (10.8 um of Metal2, 14.9 um of Metal3) is not part of it,
+and none of the 988 tied RAM inputs was flagged.
+
+OpenROAD's check reads a cumulative ratio of 189.65 at Metal3 for the pin,
+against 200, because it counts only the top's Metal2 (11.6). Most of the
+deck's 72.7 on Metal2 is the RAM's own Metal2 behind the pin, which the LEF
+gives as ANTENNAPARTIALMETALAREA 13.66 um2 on a gate area of 0.20085 um2.
+
+RAM ties
+--------
+
+A tie cell's output diffusion (0.30 um2 for ``sg13g2_tielo``, 0.39 um2 for
+``sg13g2_tiehi``) is larger than the 0.16 um2 that the deck takes for a
+diode, so a tied input is protected from the layer at which the tie's route
+reaches the pin. Every tied RAM input has a tie of its own, but the placer
+left them up to 195 um from their pins. In the strip plan (specification,
+section 16) the top moves each of them to the nearest free site beside its
+pin before its global route (flow/vrx_slice/ram_ties.tcl), and gives a pin
+its own copy where a tie is shared. The released plan keeps its ties where
+the placer put them. A diode beside each tied pin was tried first and left out, because
+it adds 988 cells and lengthens the nets, where the move shortens them.
+
+Trials on R54's final database
+------------------------------
+
+Both were tried as ECOs on a copy of R54's 6_final.odb. The new cells were
+legalised with every other cell locked, the changed nets were routed again
+by ``detailed_route`` on the database's own routes, and the GDS was written
+as the 6_final.gds recipe writes it. The tie trial also put a diode beside
+``err_ram0``'s ``A_ADDR[4]`` pin, and the last trial ran ``repair_antennas``
+on its result. The table gives the results.
+
+==================================  ===========  =======================  ===============================
+Trial                               Route        Tie wire of RAM inputs   Strict deck
+==================================  ===========  =======================  ===============================
+R54 as built                                     107,788 um, longest 195  24 markers, 10 over 220 (252.3)
+Diodes at the 988 tied pins         16 min 27 s  116,302 um, longest 284  the same 24 markers
+Ties moved, diode on ``A_ADDR[4]``  10 min 15 s  25,288 um, longest 123   42 markers, 8 over 220 (223.8)
+Then 4 repair diodes                3 min 39 s   25,288 um                14 markers, none over 220
+==================================  ===========  =======================  ===============================
+
+Every reroute ended with 0 router violations. In the tie trial 120 of the
+988 ties came back to their own sites, so 868 tie nets and ``net13661`` were
+routed again. That reroute left three top nets (``cof_capture[161]``,
+``net9148``, ``net10806``) at OpenROAD antenna ratios of 204.3 to 223.1,
+which the last trial repaired. With the other cells locked, the ties beside
+the south RAMs came to rest 19 to 40 um from their pins on average, since
+the rows beside the pins are full, and those beside the coefficient RAMs 3
+to 8 um. The strict deck took 14 to 16 minutes on each GDS.
+
+.. code-block:: text
+
+   R54 as built:  24 markers on 6 gate polygons, 10 over the ratio of 220 that may stand
+   last trial:    14 markers on 4 gate polygons, 0 over the ratio of 220 that may stand
+
+The trials' databases were not signed off. The diode on ``A_ADDR[4]`` is
+not in the flow, and any RAM input whose driver joins only over a higher
+metal can read the same, since OpenROAD's check does not count the RAM's
+Metal2 behind the pin. The tie hook has run only in these trials, and not in
+a global-route stage of a full build.

@@ -203,6 +203,14 @@ serves (``make hold-cells``), R54 against R62.
    All (area)                                 1,898 (31,073)   63 (1,029)
    =========================================  ===============  ===============
 
+The densities after R62's tree, read on its 5_1_cts.odb without estimates,
+are 0.96, 0.84, 0.87 and 0.57 in channels 0 to 3 and 0.69 in the south
+channel, against the budget's estimates of 0.90, 0.77, 0.83, 0.55 and 0.65
+at placement: the tree stage's setup repair adds sizes and buffers beyond
+the tree and hold cells. The estimate is therefore low by 0.02 to 0.07, and
+channels 0 to 2 hold too many cells for the goal's outline, not merely
+too many hold cells.
+
 R62's tree has open faults of its own. The root buffer of one inverted
 column tree (``clkbuf_0_clk_west4_inverse``) drives 32 loads against 8, and
 the falling-edge registers' insertion reaches 4.43 ns at the slow corner

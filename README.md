@@ -135,12 +135,14 @@ Weaknesses that sign-off does not judge, found by the runs named:
   between neighbouring tiles. Since commit 445ae62 each tile puts a diode
   beside each of its 652 west and east input pins. On R53's final top GDS
   (whose DEF R54 repeated) the deck flagged no link (31 minutes, four
-  threads). It flagged three
+  threads), and the same on R54's. It flagged three
   gates (six polygons). Two are top cells at ratios of 201.3 and 200.2,
-  under 220. One is a gate inside `err_ram0` at 252.3, behind
-  `A_BIST_ADDR[5]`, which a tie cell 14 um away holds low. It is not fixed;
-  a diode beside the RAM pin on that net would clear it (doc/design_review.rst,
-  RF-4). This deck is run by hand, not by `make signoff`.
+  under 220. One is a gate inside `err_ram0` at 252.3, behind `A_ADDR[4]`,
+  whose driver joins the net only over Metal5. OpenROAD's check reads 189.7
+  there, because it does not count the RAM's own Metal2 behind the pin. It
+  is not fixed in the flow. A diode beside the RAM pin cleared it in a trial
+  on R54's final database (doc/design_review.rst, RF-4). `make
+  slice-antenna` runs this deck, and `make signoff` does not.
 - The global router may detour a short net far from its pins. In R51 and
   R52, one net with its loads within 400 um of the driver was routed out to
   3,022 um, and only the first ECO pass's buffer mended it (11.5 ns of
@@ -177,7 +179,7 @@ another run. R53 gave the same figures.
 | Clock slew | 150 ps at the typical corner | 87.9 ps | 92.2 ps | sign-off |
 | Static IR drop | 3% for both levels | 0.051% | 0.306%; 0.353% summed over both levels | sign-off, own IR sum |
 | Power, typical corner | (reported) | 13.23 mW | 142.02 mW over the four bands of `workload`, 111.2 mW in the RAMs | sign-off |
-| Antennas | none over the ratio | none; none in the strict deck | none; in the strict deck 1 gate over 220, inside `err_ram0` (see the weaknesses) | sign-off, strict deck by hand |
+| Antennas | none over the ratio | none; none in the strict deck | none; in the strict deck 1 gate over 220, inside `err_ram0` (see the weaknesses) | sign-off, `make tile-antenna`, `make slice-antenna` |
 | DRC and LVS | no violation | clean, extra rules included | clean (the kit's extra rules are not run at this size) | sign-off |
 | Decision hop | at most 7 cycles | 5 |  | tile bench |
 | Samples in to all decisions out | at most 48 cycles |  | 47 | top bench |
@@ -235,6 +237,9 @@ fourth ECO passes. `make PLAN=strip cutline` gives the top's cut-line
 budget and `make PLAN=strip groute-trial` a trial global route of the
 placed top. Without a finished tile, `TILE_VIEW_SOURCE=4_place` lets the top
 read the placed tile's views.
+`make tile-antenna` and `make slice-antenna` run the strict antenna deck on
+a level's final GDS with four threads and fail on any marker over the ratio
+of 220 (build/<level>/reports/antenna_strict.txt).
 `make handoff` writes the views for chip integration from the final
 databases and the sign-off runs, and `make view-check` checks them
 (doc/integration.rst, section 12).
