@@ -251,10 +251,10 @@ Case   Failing case                                                Severity  Fix
 =====  ==========================================================  ========  ===================================================  ====================================================
 FR-1   The 69.3 um RAM channels are filled to 50, 63, 73 and 77%   high      Size each channel for its cells after the tree and   The cut-line budget's density by channel, with the
        at placement and to 65, 79, 88 and 92% after the tree;                repairs (about 116 um for channel 3), or move logic  tree and hold cells estimated (``make cutline``,
-       two of the five cells that could not be legalised                     out of it                                            gate 70%): the strip candidates R56 to R62 reach
+       two of the five cells that could not be legalised                     out of it                                            gate 70%): the strip candidates R56 to R63 reach
        (DPL-0036) lie in channel 3. The level's 51.3% averages                                                                    0.75 to 1.02 in their fullest channel; R57's tree
        a sparse south channel                                                                                                     stage failed to legalise 34 cells. Open
-FR-2   The channel cuts are over capacity before the tree          high      Less traffic between the south channel and the RAM   Cut-line budget of R56 to R62: the worst channel
+FR-2   The channel cuts are over capacity before the tree          high      Less traffic between the south channel and the RAM   Cut-line budget of R56 to R63: the worst channel
        (channel 1 at 1.58, 306 nets on 194 tracks)                           channels (specification, section 13.3): the bit-     cut is 1.42 to 2.52, low in channel 0 on the host's
                                                                              sliced strip of section 16                           path. The trial routes of R56 and R57 have 0 and 3
                                                                                                                                   congested gcells, but R62's global route after the

@@ -137,6 +137,9 @@ record of each run that decided something follows the table.
    R61  905d2f0       vrx_slice   placement     n/a        n/a      n/a       n/a          n/a        357,885 um2  Strip E2, channels 95/62/65/54
    R62  98c1d80       vrx_slice   clock tree    -0.30      -6.27    +0.05     n/a          n/a        351,636 um2  Strip E4: 63 hold cells, all legal
    R62  98c1d80       vrx_slice   global route  n/a        n/a      n/a       1,582        n/a        n/a          1,211 gcells; channel 0, south channel
+   R63  929f501       vrx_slice   global route  -2.71      -75.79   n/a       0            n/a        n/a          Strip F, trial at placement
+   R63  3df1666       vrx_slice   clock tree    -1.24      -44.40   +0.05     n/a          n/a        n/a          27 hold cells; inverted trees padded
+   R63  3df1666       vrx_slice   global route  n/a        n/a      n/a       1,705        n/a        n/a          1,478 gcells; as R62
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
@@ -161,4 +164,4 @@ Records
 - r17_fifth_pass.rst: the fifth full pass (R43), the run of release 1.0, to its sign-off
 - r18_sixth_pass.rst: a third ECO pass (R44), and the one-row-pad grid over the turned RAMs with long nets split in the ECO stage (R45)
 - r19_clean_build.rst: clean builds (R49 to R52, R54), the stage for limit misses after the ECO passes, the tile's link diodes with its ECO pass, the top's sign-off with the stage's margin (R53), and the strict antenna deck on R54 with the RAM-tie trials
-- r20_bit_sliced_strip.rst: the bit-sliced RAM strip on the goal's outline: the tile with its pins by bit windows (R55) and seven top candidates judged by the cut-line budget and the trial route, two through the tree and one through the global route (R56 to R62)
+- r20_bit_sliced_strip.rst: the bit-sliced RAM strip on the goal's outline: the tile with its pins by bit windows (R55) and seven top candidates judged by the cut-line budget and the trial route, four through the tree and two through the global route (R56 to R63)

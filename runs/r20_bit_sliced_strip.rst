@@ -1,9 +1,9 @@
 .. ====================================================================
-.. r20_bit_sliced_strip.rst : the bit-sliced RAM strip (R55 to R62)
+.. r20_bit_sliced_strip.rst : the bit-sliced RAM strip (R55 to R63)
 .. ====================================================================
 
 ###########################################################
-R55 to R62: the bit-sliced RAM strip on the goal's outline
+R55 to R63: the bit-sliced RAM strip on the goal's outline
 ###########################################################
 
 These runs build the second plan of the specification's section 16
@@ -15,8 +15,8 @@ own, judged by the cut-line budget (``make cutline``) and, as a check of the
 budget, by the trial global route (``make groute-trial``) that R35 to R37
 had. The budget's gate is every cut at most 0.8 of its tracks and every
 channel at most 70% full with the tree and hold cells estimated. No
-candidate passed it. Three went through the tree stage, and the last also
-through the flow's global route, to see how they miss, as R37 had.
+candidate passed it. Four went through the tree stage, and the last two
+also through the flow's global route, to see how they miss, as R37 had.
 
 R55: the tile with its pins by bit windows
 ==========================================
@@ -94,6 +94,9 @@ bit slices of section 16.3 are placed by the floorplan stage.
 - R62, candidate E4: E with the copy of the staging words left to the
   placer, the plan of commit 98c1d80 (run from cc95eb5 with the
   ``BIT_HOST_NETS`` that 98c1d80 gives).
+- R63, candidate F (commit 929f501, tree from 3df1666): E4 with rows in the
+  west strip (``ROW_MIN_WIDTH`` of 8 um against 20), and each falling-edge
+  column inverter fed ahead of its column's tap and padded on its own.
 
 The table gives each candidate's budget (``make cutline``; hold cells
 estimated at two a registered RAM input with rising-edge pin registers and
@@ -211,11 +214,31 @@ the tree and hold cells. The estimate is therefore low by 0.02 to 0.07, and
 channels 0 to 2 hold too many cells for the goal's outline, not merely
 too many hold cells.
 
+- R63 (F) through the tree and the flow's global route: its trial route at
+  placement had no congested gcell (setup -2.71 ns), and the tree stage put
+  in 27 hold cells, none at a RAM input. Every inverted column tree was
+  padded to the registers' target (3.552 ns; mean leaf arrivals 3.506 to
+  3.578 ns against 2.49 to 2.62 ns before padding). The global route after
+  the tree ended with 1,478 congested gcells and an overflow of 1,705, in
+  the same places as R62's, more of them horizontal in the south channel.
+  Its densities after the tree are 0.94, 0.81, 0.87 and 0.55 in channels 0
+  to 3 and 0.66 in the south channel. The rows in the west strip brought the
+  rx_data port buffers to their pins but did not relieve the channels.
+
+.. figure:: img/r63_congestion.png
+   :width: 100%
+
+   R63: congested gcells of the flow's global route after the tree.
+
 R62's tree has open faults of its own. The root buffer of one inverted
 column tree (``clkbuf_0_clk_west4_inverse``) drives 32 loads against 8, and
 the falling-edge registers' insertion reaches 4.43 ns at the slow corner
 against about 3.2 ns for the RAM clock pins: each inverter hangs below its
 column's padded tap, so the column's padding also delays its inverted tree.
+R63's trunk pads each inverter on its own and matches the insertion, but
+the root fanout of 32 remains, and the tree stage's setup estimate fell from
+-0.30 to -1.24 ns, since the half-period paths into the pin registers lost
+the lateness of R62's inverted trees.
 
 The falling-edge pin registers raised the placed cell area by 17,000 um2 in
 D (54.4%), the buffers and sizes that the half-period paths into the pin
@@ -225,8 +248,8 @@ E brought it back to 51.9%.
 Not run or not checked
 ======================
 
-- Only R62 went through the flow's global route, and no candidate through
-  a detailed route or sign-off. The flat timing, skew and IR drop of none
+- Only R62 and R63 went through the flow's global route, and no candidate
+  through a detailed route or sign-off. The flat timing, skew and IR drop of none
   were measured.
 - R61's and R62's trial routes and D's were not run, and no tree stage ran
   with the final tile's views.

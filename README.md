@@ -24,7 +24,7 @@ tiles with their 10 um channels, under the supply grid.
 | Release | Commit | Run | Verdicts |
 | --- | --- | --- | --- |
 | 1.0 | 577edd0 (first marked at 355b005) | R54 | `vrx_tile` SIGNOFF PASS 28; `vrx_slice` SIGNOFF OPEN on its die-area goal alone; own checks pass but the top's utilization |
-| 1.1 | in progress | R55 to R62 | not released: no candidate of the bit-sliced strip passes its budget yet |
+| 1.1 | in progress | R55 to R63 | not released: no candidate of the bit-sliced strip passes its budget yet |
 
 The head still builds release 1.0 by default: `make signoff` without a
 `PLAN` gives release 1.0's floorplan and RTL. Release 1.1's work is the
@@ -63,7 +63,7 @@ The second plan puts the top on the die-area goal's outline of 5,733.60 x
 `make PLAN=strip`). It builds from the committed files: its settings in
 flow/vrx_tile/strip.cfg and flow/vrx_slice/strip.cfg, its RTL changes in
 flow/vrx_slice/strip_rtl.patch, which make applies to copies of rtl/.
-Its figures come from runs R55 to R62 (runs/r20_bit_sliced_strip.rst,
+Its figures come from runs R55 to R63 (runs/r20_bit_sliced_strip.rst,
 commits in runs/README.rst).
 
 Done and measured:
@@ -101,7 +101,14 @@ Open:
   signed off.
 - R62's tree: the root of one inverted column tree drives 32 loads against
   8, and the falling-edge registers' insertion reaches 4.43 ns, because
-  each column's inverter hangs below the column's padded tap.
+  each column's inverter hung below the column's padded tap. R63's trunk
+  pads each inverter on its own (insertion 3.51 to 3.58 ns against a target
+  of 3.55 ns), but its global route after the tree overflowed as R62's
+  did (1,478 congested gcells), and the root fanout of 32 remains.
+- After the tree, channels 0 to 2 are 81 to 96% full (R62, R63), above the
+  budget's estimates at placement by 0.02 to 0.07. The goal's outline
+  leaves the channels too few rows for the RAM strip's cells, so the next
+  step is fewer cells in them, not only fewer hold cells.
 - The tile with the new pin order is not signed off (above).
 - One mutant of the patch's RTL survives the locked bench: the copy of
   `MEM_WDATA1` that never loads (survivor 109). The bench writes that word
