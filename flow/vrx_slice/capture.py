@@ -239,6 +239,9 @@ def slice_cells(rams, tile, host_channel, feeder_own):
             centre = (min(ys) + max(ys)) // 2
             windows[index, bit] = Window(centre - reach, centre + reach, ram.getBBox().xMax() + row_halo,
                                          east_limit(ram))
+            if index == 0:
+                windows["west", bit] = Window(centre - reach, centre + reach, core.xMin(),
+                                              ram.getBBox().xMin() - row_halo)
     for bit in range(64):
         for index, ram in enumerate(rams):
             window = windows[index, bit]
@@ -299,7 +302,7 @@ def slice_cells(rams, tile, host_channel, feeder_own):
             flop = source.getInst()
             logic = cone(flop, {flop}, depth)
             for cell in [flop] + passed + logic:
-                windows[host_channel, bit].put(cell, pin_y(rams[host_channel], f"A_DOUT[{bit}]"))
+                windows[host_channel, bit].put(cell, pin_y(rams[0], f"A_DOUT[{bit}]"))
             counts["host"] += 1
             counts["select"] += len(logic)
             found += 1
@@ -346,7 +349,8 @@ cof_rams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName
 if "BIT_WINDOW" in cfg.values:
     first_tile = min((inst for inst in block.getInsts() if inst.getMaster().getName() == "vrx_tile"),
                      key=lambda inst: inst.getBBox().xMin())
-    counts = slice_cells(cof_rams, first_tile, int(cfg.number("BIT_HOST_CHANNEL")),
+    host_channel = cfg.text("BIT_HOST_CHANNEL")
+    counts = slice_cells(cof_rams, first_tile, host_channel if host_channel == "west" else int(host_channel),
                          int(cfg.number("BIT_FEEDER_OWN_CHANNEL")))
     print("bit slices: " + ", ".join(f"{count} {kind}" for kind, count in counts.items()))
 
