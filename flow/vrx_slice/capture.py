@@ -241,7 +241,7 @@ def slice_cells(rams, tile, host_channel, feeder_own):
                                          east_limit(ram))
             if index == 0:
                 windows["west", bit] = Window(centre - reach, centre + reach, core.xMin(),
-                                              ram.getBBox().xMin() - row_halo)
+                                              ram.getBBox().xMin() - row_halo, spill=3)
     for bit in range(64):
         for index, ram in enumerate(rams):
             window = windows[index, bit]
