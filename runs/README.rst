@@ -140,6 +140,7 @@ record of each run that decided something follows the table.
    R63  929f501       vrx_slice   global route  -2.71      -75.79   n/a       0            n/a        n/a          Strip F, trial at placement
    R63  3df1666       vrx_slice   clock tree    -1.24      -44.40   +0.05     n/a          n/a        n/a          27 hold cells; inverted trees padded
    R63  3df1666       vrx_slice   global route  n/a        n/a      n/a       1,705        n/a        n/a          1,478 gcells; as R62
+   R65  c419353       vrx_slice   ECO limits    +0.400     n/a      +0.019    n/a          0          n/a          On R54's third pass: 17 hold cells
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records

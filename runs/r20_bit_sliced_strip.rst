@@ -245,6 +245,31 @@ D (54.4%), the buffers and sizes that the half-period paths into the pin
 registers took at placement. Removing the feeder's 256 output registers in
 E brought it back to 51.9%.
 
+R65: the fourth ECO stage's hold repair on R54
+==============================================
+
+The fourth ECO stage (flow/eco_limits.tcl) clones drivers over the fanout
+limit and buffers nets near a limit, and no stage after it repaired hold, so
+R54's top rested on +0.0009 ns of hold. The stage now ends with a hold
+repair on an extraction of its own result, bounded to 0.2% of the cells
+(``ECO_FINAL_HOLD_CELLS``) and to a margin of 0.02 ns
+(``ECO_FINAL_HOLD_MARGIN``), with the setup margin kept. Its cells are
+legalised with every other cell locked and their nets routed again. R65 ran
+the stage of commit c419353 on a copy of R54's 5_6_eco3.odb with the
+released plan's settings, and an extraction and timing of its result:
+
+.. code-block:: text
+
+   eco_limits: hold before the repair 0.0009 ns
+   [INFO RSZ-0046] Found 17 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 17 hold buffers.
+   eco_limits: hold, round 1, 0 router violations
+   func hold worst: 0.0190 ns
+   func setup worst: 0.4003 ns
+
+The stage took 939 s at eight threads. Its result was not taken through
+the final stage, the GDS or sign-off.
+
 Not run or not checked
 ======================
 

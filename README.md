@@ -130,8 +130,12 @@ The top's open items (signoff/pending gives each with its run and commit):
   (`_21631_/Q` to `_23949_/SCD`, a scan data input). Before the fourth
   stage's fix it was +0.0058 ns on another scan input. The capturing
   register hangs on the AHB register clock tree, whose root the fourth
-  stage cloned, and that stage repairs no hold. The path passes with less
-  than 1 ps to spare beyond the 50 ps hold uncertainty.
+  stage cloned, and that stage repaired no hold. The path passes with less
+  than 1 ps to spare beyond the 50 ps hold uncertainty. The stage now ends
+  with a bounded hold repair on its own extraction: on a copy of R54's third
+  pass it put in 17 hold cells and gave +0.0190 ns of hold and +0.400 ns of
+  setup, with 0 router violations (R65, runs/r20_bit_sliced_strip.rst). That
+  result was not signed off, so the release's figure stays R54's.
 
 Weaknesses that sign-off does not judge, found by the runs named:
 
