@@ -237,8 +237,9 @@ extracted routes, split long nets with a pin over a limit, move clock leaf
 buffers that stand far from their registers, and route the changed nets
 again; the second and third also add antenna diodes in bounded rounds. A
 fourth stage (flow/eco_limits.tcl, `make slice-eco4`) clones drivers over
-the fanout limit and buffers each net with a pin within 5% of its slew or
-capacitance limit.
+the fanout limit, buffers each net with a pin within 5% of its slew or
+capacitance limit, and ends with a hold repair of at most 0.2% of the cells
+on its own extraction.
 `PLAN=strip` builds the second plan (specification, section 16) in the
 same build folder: each stage reads the plan's strip.cfg after its own
 settings, the top is synthesized from copies of rtl/ with
