@@ -1,9 +1,9 @@
 .. ====================================================================
-.. r20_bit_sliced_strip.rst : the bit-sliced RAM strip (R55 to R63)
+.. r20_bit_sliced_strip.rst : the bit-sliced RAM strip (R55 to R65)
 .. ====================================================================
 
 ###########################################################
-R55 to R63: the bit-sliced RAM strip on the goal's outline
+R55 to R65: the bit-sliced RAM strip on the goal's outline
 ###########################################################
 
 These runs build the second plan of the specification's section 16
@@ -15,7 +15,7 @@ own, judged by the cut-line budget (``make cutline``) and, as a check of the
 budget, by the trial global route (``make groute-trial``) that R35 to R37
 had. The budget's gate is every cut at most 0.8 of its tracks and every
 channel at most 70% full with the tree and hold cells estimated. No
-candidate passed it. Four went through the tree stage, and the last two
+candidate passed it. Five went through the tree stage, and the last three
 also through the flow's global route, to see how they miss, as R37 had.
 
 R55: the tile with its pins by bit windows
@@ -97,6 +97,11 @@ bit slices of section 16.3 are placed by the floorplan stage.
 - R63, candidate F (commit 929f501, tree from 3df1666): E4 with rows in the
   west strip (``ROW_MIN_WIDTH`` of 8 um against 20), and each falling-edge
   column inverter fed ahead of its column's tap and padded on its own.
+- R64, candidate G (commit e7c5bcc with ``WEST_STRIP = 30``,
+  ``COF_RAM_CHANNELS = 79 62 65 60`` and ``BIT_HOST_CHANNEL = west``): F
+  with the coefficient RAMs' host write data, mask and read-back registers
+  in the west strip's bit windows instead of channel 0, the strip 10 um
+  wider and channel 3 10 um narrower.
 
 The table gives each candidate's budget (``make cutline``; hold cells
 estimated at two a registered RAM input with rising-edge pin registers and
@@ -230,6 +235,23 @@ too many hold cells.
 
    R63: congested gcells of the flow's global route after the tree.
 
+- R64 (G): placed at 52.2%, its budget gave 0.54, 0.74, 0.73 and 0.55 in
+  channels 0 to 3 as placed (0.60, 0.80, 0.79 and 0.61 estimated), 0.61 in
+  the south channel, a worst channel cut of 1.10 (channel 0 at y = 270 um,
+  against 1.38 in F), a worst window of 0.63 and a strip cut of 0.44. The
+  tree stage put in 171 hold cells, none at a RAM input. The flow's global
+  route after the tree ended with 32 congested gcells and an overflow of
+  32, against 1,211 and 1,478 in R62 and R63. The stage then stopped in its
+  antenna repair: 355 violations, whose diodes left 8 cells of the west
+  strip without a legal site (``[ERROR DPL-0036] Detailed placement
+  failed``). After the tree the west strip was about 90% full and channels
+  0 to 3 0.69, 0.87, 0.87 and 0.63.
+
+.. figure:: img/r64_congestion.png
+   :width: 100%
+
+   R64: congested gcells of the flow's global route after the tree.
+
 R62's tree has open faults of its own. The root buffer of one inverted
 column tree (``clkbuf_0_clk_west4_inverse``) drives 32 loads against 8, and
 the falling-edge registers' insertion reaches 4.43 ns at the slow corner
@@ -273,7 +295,7 @@ the final stage, the GDS or sign-off.
 Not run or not checked
 ======================
 
-- Only R62 and R63 went through the flow's global route, and no candidate
+- Only R62 to R64 went through the flow's global route, and no candidate
   through a detailed route or sign-off. The flat timing, skew and IR drop of none
   were measured.
 - R61's and R62's trial routes and D's were not run, and no tree stage ran
