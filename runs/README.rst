@@ -128,6 +128,7 @@ record of each run that decided something follows the table.
    R55  28b733a       vrx_tile    global route  n/a        n/a      n/a       congested    n/a        n/a          Strip pins two tracks apart
    R55  b3ed7db       vrx_tile    sign-off      -0.285     n/a      -0.023    0            0          301,380 um2  Strip pins, one ECO pass; FAIL 24
    R55  b3ed7db       vrx_tile    sign-off      -0.254     n/a      -0.021    0            0          301,880 um2  Four ECO passes; FAIL 26 (slack)
+   R55  125d455       vrx_tile    sign-off      -0.254     n/a      pass      0            0          n/a          With the stage's hold repair; setup only
    R56  eec5bed       vrx_slice   global route  -0.32      -3.81    n/a       0            n/a        350,179 um2  Strip A, trial at placement; 51.9%
    R57  6eb27a0       vrx_slice   global route  -3.86      -25.76   n/a       3            n/a        349,617 um2  Strip B, trial at placement; 51.9%
    R57  6eb27a0       vrx_slice   clock tree    n/a        n/a      n/a       n/a          n/a        n/a          DPL-0036 on 34 cells after hold repair

@@ -41,19 +41,21 @@ after one ECO pass and then after the plan's second to fourth:
 .. table:: R55 sign-off of the tile, against R54
    :widths: auto
 
-   ==============================  ==============  ===================  ===================
-   Figure                          R54             R55, one ECO pass    R55, four passes
-   ==============================  ==============  ===================  ===================
-   Verdict                         PASS 28         FAIL 24              FAIL 26
-   Setup, slow corner              +0.092 ns       -0.285 ns (6)        -0.254 ns (6)
-   Output hold, fast corner        pass            -0.023 ns (4)        -0.021 ns (1)
-   Antenna nets                    0               3                    0
-   Clock fanout over 8             0               1 (16)               0
-   Wire length                     0.984 m         1.086 m              1.088 m
-   Die area                        470,880 um2     470,880 um2          470,880 um2
-   ==============================  ==============  ===================  ===================
+   ==============================  ==============  ===================  ===================  ===================
+   Figure                          R54             R55, one ECO pass    R55, four passes     R55, with hold pass
+   ==============================  ==============  ===================  ===================  ===================
+   Verdict                         PASS 28         FAIL 24              FAIL 26              FAIL 26
+   Setup, slow corner              +0.092 ns       -0.285 ns (6)        -0.254 ns (6)        -0.254 ns (6)
+   Output hold, fast corner        pass            -0.023 ns (4)        -0.021 ns (1)        pass
+   Antenna nets                    0               3                    0                    0
+   Clock fanout over 8             0               1 (16)               0                    0
+   Wire length                     0.984 m         1.086 m              1.088 m              n/a
+   Die area                        470,880 um2     470,880 um2          470,880 um2          470,880 um2
+   ==============================  ==============  ===================  ===================  ===================
 
-The six setup endpoints share one path: an ``sg13g2_a22oi_1`` of the
+The last column is the same clone at commit 125d455, whose fourth pass ends
+with the hold repair of R65 (below): it cleared the output hold, and the
+setup endpoints stayed. The six setup endpoints share one path: an ``sg13g2_a22oi_1`` of the
 feedforward's input select at y = 634 um drives 112 fF to a ``nand3_1`` at
 y = 350 um (1.46 ns of slew). The kit has no larger a22oi, and the ECO's
 buffering of the net failed (``RSZ-0075 makeBufferedNet failed``). The

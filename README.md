@@ -70,9 +70,9 @@ Done and measured:
 
 - The tile's pins follow the coefficient RAMs' bit windows
   (views/vrx_tile_strip.pins). Its global route passes at three tracks a
-  pin; its sign-off (R55, four ECO passes) fails on setup only: -0.254 ns on
-  6 endpoints behind one `a22oi_1` on a 112 fF net, and -0.021 ns of
-  output hold on one endpoint. It is not signed off.
+  pin; its sign-off (R55, four ECO passes, the last ending with a hold
+  repair) fails on setup only: -0.254 ns on 6 endpoints behind one
+  `a22oi_1` on a 112 fF net. It is not signed off.
 - Each RAM bit's capture and pin registers, with their selects, stand in
   the bit's window, fixed by the floorplan stage for the global placer.
   On the goal's outline the top places at 51.8 to 51.9% (R56 to R58,
