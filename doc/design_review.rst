@@ -328,10 +328,11 @@ AR-1   At R37's RAM height ``A_DOUT[i]`` lies at 230.7 + 11.24i    high      The
        356.2 + 1.26k um, so all 256 coefficient nets jog north-              the samples and error slots below the RAMs and in    passed it); the tile with the new order is not
        south (a cut in channel 3 at 0.94)                                    the gap, three tracks apart (section 16.2)           signed off: R55, setup -0.254 ns on 6 endpoints.
                                                                                                                                   Open
-AR-2   The host's bit-sliced data, mask and read-back registers    high      The coefficient RAMs' host registers in channel 0,   R60 and R62: channel 0's cut is 1.76 with the copy
-       do not fit the 20 um west strip, and the small RAMs' 144              with a copy of the staging words; the small RAMs     placed in the windows and 1.42 without; R62's
-       host nets would climb it                                              keep their own at the south-west (strip_rtl.patch)   global route after the tree overflows over
-                                                                                                                                  ``cof_ram0``'s south edge. Open
+AR-2   The host's bit-sliced data, mask and read-back registers    high      The coefficient RAMs' host registers apart from the  R60 and R62 with them in channel 0: its cut 1.42
+       do not fit the 20 um west strip, and the small RAMs' 144              small RAMs', with a copy of the staging words        to 1.76, 1,211 congested gcells after the tree.
+       host nets would climb it                                              (strip_rtl.patch), bit-sliced in a west strip        R64 and R66 with them in a 30 and a 34 um west
+                                                                             widened to 34 um                                     strip: 32 and 79 congested gcells, the stage then
+                                                                                                                                  stopped on antenna cells there. Open
 AR-3   A later clock branch for the pin registers keeps hold only  medium    The pin registers launch on the falling edge         Section 16.5 (margins at both corners); the tree
        with a delay cell on every RAM input, and uses the whole              (section 16.5); the falling-edge flops end each      stage of R62 (63 hold cells, one at a RAM input,
        skew limit                                                            core chain's west segment, before its lockup latch   against 1,894 at RAM inputs in R54); the top bench

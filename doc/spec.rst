@@ -764,8 +764,8 @@ flow/vrx_slice/strip.cfg, which every stage reads after its own, and its
 RTL changes are flow/vrx_slice/strip_rtl.patch, which make applies to copies
 of the design's files. The released plan stays the default.
 
-The channels east of the four RAMs are 79.4, 62.1, 65.5 and 70.3 um wide,
-the west strip 20.2 um and the east strip 44.2 um. The coefficient RAMs
+The channels east of the four RAMs are 79.4, 62.1, 65.5 and 56.2 um wide,
+the west strip 34.1 um and the east strip 44.2 um. The coefficient RAMs
 stand level with the tiles, and the south channel takes the 96.7 um left
 under them. The north margin is 16.82 um, four row heights above the tile
 row, of which three whole rows lie clear of the 2.88 um row halo over the
@@ -816,9 +816,11 @@ channel before global placement (flow/vrx_slice/capture.py): the capture
 register at ``A_DOUT[i]``, the pin registers of ``A_DIN[i]`` and
 ``A_BM[i]`` with the two levels of select logic in front of them, and the
 first tile's sample registers at their pins' heights, spread over channels
-1 and 3. Channel 0 also holds the host's write data, mask and read-back
-registers of the coefficient RAMs. Address and strobe registers stand
-beside their pins between the halves. The cells are fixed for the global
+1 to 3. The west strip holds the host's write data, mask and read-back
+registers of the coefficient RAMs in the same windows, west of
+``cof_ram0``, so that each of their bits also runs east on Metal5 in its
+window. Address and strobe registers stand beside their pins between the
+halves. The cells are fixed for the global
 placer, which ignores region members, and movable again after it.
 
 16.4 RTL of the plan

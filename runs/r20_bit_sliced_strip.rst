@@ -1,9 +1,9 @@
 .. ====================================================================
-.. r20_bit_sliced_strip.rst : the bit-sliced RAM strip (R55 to R65)
+.. r20_bit_sliced_strip.rst : the bit-sliced RAM strip (R55 to R66)
 .. ====================================================================
 
 ###########################################################
-R55 to R65: the bit-sliced RAM strip on the goal's outline
+R55 to R66: the bit-sliced RAM strip on the goal's outline
 ###########################################################
 
 These runs build the second plan of the specification's section 16
@@ -15,7 +15,7 @@ own, judged by the cut-line budget (``make cutline``) and, as a check of the
 budget, by the trial global route (``make groute-trial``) that R35 to R37
 had. The budget's gate is every cut at most 0.8 of its tracks and every
 channel at most 70% full with the tree and hold cells estimated. No
-candidate passed it. Five went through the tree stage, and the last three
+candidate passed it. Six went through the tree stage, and the last four
 also through the flow's global route, to see how they miss, as R37 had.
 
 R55: the tile with its pins by bit windows
@@ -104,6 +104,9 @@ bit slices of section 16.3 are placed by the floorplan stage.
   with the coefficient RAMs' host write data, mask and read-back registers
   in the west strip's bit windows instead of channel 0, the strip 10 um
   wider and channel 3 10 um narrower.
+- R66, candidate G2, the plan as now committed: G with a 34 um west strip
+  and a 56 um channel 3 (commit e7c5bcc with ``WEST_STRIP = 34``,
+  ``COF_RAM_CHANNELS = 79 62 65 56`` and ``BIT_HOST_CHANNEL = west``).
 
 The table gives each candidate's budget (``make cutline``; hold cells
 estimated at two a registered RAM input with rising-edge pin registers and
@@ -254,6 +257,19 @@ too many hold cells.
 
    R64: congested gcells of the flow's global route after the tree.
 
+- R66 (G2): placed at 52.6%, worst channel cut 1.16, worst window 0.72.
+  The tree stage put in 182 hold cells, none at a RAM input. The global
+  route after the tree had 79 congested gcells (overflow 84), and the
+  antenna repair put in 638 diodes, after which 94 violations remained and
+  one register, ``_23241_`` at (72.0, 1017.7) um in the north margin over
+  the west strip, found no legal site (DPL-0036). After the tree the west
+  strip was 0.87 full and channels 0 to 3 0.68, 0.85, 0.87 and 0.68.
+
+.. figure:: img/r66_congestion.png
+   :width: 100%
+
+   R66: congested gcells of the flow's global route after the tree.
+
 R62's tree has open faults of its own. The root buffer of one inverted
 column tree (``clkbuf_0_clk_west4_inverse``) drives 32 loads against 8, and
 the falling-edge registers' insertion reaches 4.43 ns at the slow corner
@@ -297,8 +313,9 @@ the final stage, the GDS or sign-off.
 Not run or not checked
 ======================
 
-- Only R62 to R64 went through the flow's global route, and no candidate
-  through a detailed route or sign-off. The flat timing, skew and IR drop of none
+- Only R62 to R64 and R66 went through the flow's global route, and no
+  candidate through a detailed route or sign-off. The global-route stage of
+  R64 and R66 stopped in its antenna repair, so neither has a 5_2_groute.odb. The flat timing, skew and IR drop of none
   were measured.
 - R61's and R62's trial routes and D's were not run, and no tree stage ran
   with the final tile's views.

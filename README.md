@@ -24,7 +24,7 @@ tiles with their 10 um channels, under the supply grid.
 | Release | Commit | Run | Verdicts |
 | --- | --- | --- | --- |
 | 1.0 | 577edd0 (first marked at 355b005) | R54 | `vrx_tile` SIGNOFF PASS 28; `vrx_slice` SIGNOFF OPEN on its die-area goal alone; own checks pass but the top's utilization |
-| 1.1 | in progress | R55 to R65 | not released: no candidate of the bit-sliced strip passes its budget yet |
+| 1.1 | in progress | R55 to R66 | not released: no candidate of the bit-sliced strip passes its budget yet |
 
 The head still builds release 1.0 by default: `make signoff` without a
 `PLAN` gives release 1.0's floorplan and RTL. Release 1.1's work is the
@@ -63,7 +63,7 @@ The second plan puts the top on the die-area goal's outline of 5,733.60 x
 `make PLAN=strip`). It builds from the committed files: its settings in
 flow/vrx_tile/strip.cfg and flow/vrx_slice/strip.cfg, its RTL changes in
 flow/vrx_slice/strip_rtl.patch, which make applies to copies of rtl/.
-Its figures come from runs R55 to R65 (runs/r20_bit_sliced_strip.rst,
+Its figures come from runs R55 to R66 (runs/r20_bit_sliced_strip.rst,
 commits in runs/README.rst).
 
 Done and measured:
@@ -109,11 +109,14 @@ Open:
   budget's estimates at placement by 0.02 to 0.07. The goal's outline
   leaves the channels too few rows for the RAM strip's cells, so the next
   step is fewer cells in them, not only fewer hold cells.
-- With the coefficient RAMs' host registers in a 30 um west strip instead
-  of channel 0 (R64, not yet the committed plan), the global route after
-  the tree had 32 congested gcells, and the stage stopped when the antenna
-  repair's diodes found no legal site in the 90% full west strip
-  (DPL-0036 on 8 cells). Channels 1 and 2 stay 87% full after the tree.
+- With the coefficient RAMs' host registers in the west strip instead of
+  channel 0, the global route after the tree had 32 congested gcells at a
+  30 um strip (R64) and 79 at 34 um (R66, the plan as committed), against
+  1,211 to 1,478 with them in channel 0. Both global-route stages stopped
+  when the antenna repair's diodes found no legal site for a cell in the
+  full west end (DPL-0036 on 8 cells and then on 1). Channels 1 and 2 stay
+  85 to 87% full after the tree, and no candidate has reached a detailed
+  route.
 - The tile with the new pin order is not signed off (above).
 - One mutant of the patch's RTL survives the locked bench: the copy of
   `MEM_WDATA1` that never loads (survivor 109). The bench writes that word
