@@ -279,11 +279,14 @@ def slice_cells(rams, tile, host_channel, feeder_own):
 
     # The host's registers, found by the names of their nets. A stem with
     # a width of 32 holds 32-bit words, which fill the lower and the upper
-    # half of the RAM word in turn, from bit 0 or from the bit after @.
+    # half of the RAM word in turn, from bit 0 or from the bit after @. A
+    # channel after a colon overrides BIT_HOST_CHANNEL for the stem.
     host = cfg.values.get("BIT_HOST_NETS", "").split()
     for stem, shape in zip(host[0::2], host[1::2]):
+        shape, _, channel = shape.partition(":")
         width, _, offset = shape.partition("@")
         width, offset = int(width), int(offset or 0)
+        channel = host_channel if not channel else channel if channel == "west" else int(channel)
         found = 0
         for name, net in nets.items():
             match = re.fullmatch(re.escape(stem) + r"\[(\d+)\]", name)
@@ -302,7 +305,7 @@ def slice_cells(rams, tile, host_channel, feeder_own):
             flop = source.getInst()
             logic = cone(flop, {flop}, depth)
             for cell in [flop] + passed + logic:
-                windows[host_channel, bit].put(cell, pin_y(rams[0], f"A_DOUT[{bit}]"))
+                windows[channel, bit].put(cell, pin_y(rams[0], f"A_DOUT[{bit}]"))
             counts["host"] += 1
             counts["select"] += len(logic)
             found += 1
