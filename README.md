@@ -82,8 +82,8 @@ Done and measured:
   the capture registers drive the first tile and gives the coefficient
   RAMs host registers of their own. The locked top bench passes on it (16
   of 16, band 1,536 cycles, latency 47), as do design, coverage and
-  mutants (`make strip-bench` for design and bench). The tree stage of
-  R62 legalised every cell and added 63 hold cells, one of them at a RAM
+  mutants (`make strip-bench` for design and bench). The tree stages of
+  R62 to R66 added 27 to 182 hold cells, at most one of them at a RAM
   input, where R54's added 1,898, 1,894 of them at RAM inputs.
 - The cut-line budget counts every bit window and each channel's density
   with the tree and hold cells estimated (`make cutline`, gate 0.8 of
@@ -92,31 +92,26 @@ Done and measured:
 Open:
 
 - No candidate passes the budget's gate. The fullest channel reaches 0.75
-  to 1.02 with the estimates, and the worst channel cut 1.42 to 2.52, low
-  in channel 0 on the host's path. R57's tree stage could not legalise 34
-  cells. R62, the plan as committed, went through the tree and the flow's
-  global route, which ended with 1,211 congested gcells (overflow 1,582)
-  over `cof_ram0`'s south edge and in the south channel under `cof_ram1`,
-  where the budget's worst cut lies. No candidate was detail-routed or
+  to 1.02 with the estimates, and the worst channel cut 1.10 to 2.52, low
+  in channel 0 on the host's path. No candidate was detail-routed or
   signed off.
-- R62's tree: the root of one inverted column tree drives 32 loads against
-  8, and the falling-edge registers' insertion reaches 4.43 ns, because
-  each column's inverter hung below the column's padded tap. R63's trunk
-  pads each inverter on its own (insertion 3.51 to 3.58 ns against a target
-  of 3.55 ns), but its global route after the tree overflowed as R62's
-  did (1,478 congested gcells), and the root fanout of 32 remains.
-- After the tree, channels 0 to 2 are 81 to 96% full (R62, R63), above the
-  budget's estimates at placement by 0.02 to 0.07. The goal's outline
+- With the coefficient RAMs' host registers in channel 0 (R62, R63), the
+  global route after the tree had 1,211 and 1,478 congested gcells, over
+  `cof_ram0`'s south edge and in the south channel under `cof_ram1`, where
+  the budget's worst cut lies. With them in the west strip, it had 32 at a
+  30 um strip (R64) and 79 at 34 um (R66, the plan as committed), but both
+  global-route stages stopped when the antenna repair's diodes found no
+  legal site for a cell at the full west end (DPL-0036 on 8 cells and then
+  on 1).
+- After the tree, channels 1 and 2 are 85 to 87% full (R62 to R66), above
+  the budget's estimates at placement by 0.02 to 0.07. The goal's outline
   leaves the channels too few rows for the RAM strip's cells, so the next
   step is fewer cells in them, not only fewer hold cells.
-- With the coefficient RAMs' host registers in the west strip instead of
-  channel 0, the global route after the tree had 32 congested gcells at a
-  30 um strip (R64) and 79 at 34 um (R66, the plan as committed), against
-  1,211 to 1,478 with them in channel 0. Both global-route stages stopped
-  when the antenna repair's diodes found no legal site for a cell in the
-  full west end (DPL-0036 on 8 cells and then on 1). Channels 1 and 2 stay
-  85 to 87% full after the tree, and no candidate has reached a detailed
-  route.
+- The falling-edge trees: in R62 the root of one inverted column tree
+  drove 32 loads against 8, and their insertion reached 4.43 ns, because
+  each column's inverter hung below the column's padded tap. Since R63 the
+  trunk pads each inverter on its own (insertion 3.51 to 3.58 ns against a
+  target of 3.55 ns); the root fanout remains for the fourth ECO stage.
 - The tile with the new pin order is not signed off (above).
 - One mutant of the patch's RTL survives the locked bench: the copy of
   `MEM_WDATA1` that never loads (survivor 109). The bench writes that word
