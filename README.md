@@ -83,7 +83,7 @@ Done and measured:
   RAMs host registers of their own. The locked top bench passes on it (16
   of 16, band 1,536 cycles, latency 47), as do design, coverage and
   mutants (`make strip-bench` for design and bench). The tree stages of
-  R62 to R66 added 27 to 182 hold cells, at most one of them at a RAM
+  R62, R63, R64 and R66 added 27 to 182 hold cells, at most one of them at a RAM
   input, where R54's added 1,898, 1,894 of them at RAM inputs.
 - The cut-line budget counts every bit window and each channel's density
   with the tree and hold cells estimated (`make cutline`, gate 0.8 of
