@@ -440,7 +440,7 @@ def twin_of(name):
     return re.sub(r"(^|_)(in|out)(_|$|\[)", lambda m: m[1] + ("out" if m[2] == "in" else "in") + m[3], name, count=1)
 
 
-def check_tile_pins(check, pins, target, source):
+def check_tile_pins(check, pins, target, source, cfg):
     track = 0.42
     problems = []
     west = {name: pin for name, pin in pins.items() if pin[0] == "west"}
@@ -465,6 +465,23 @@ def check_tile_pins(check, pins, target, source):
         if twin_of(name) not in west:
             problems.append(f"{name} on the east edge has no west twin")
     check.item(f"{source}: west pins and their east twins on one Metal3 track, north pins only for control", problems)
+
+    # A plan with bit windows puts each coefficient bit in its RAM bit's
+    # window and the other buses around them, so it is held to that instead.
+    if "COF_WINDOW" in cfg.values:
+        height, bits = cfg.number("COF_WINDOW"), int(cfg.number("COF_WINDOW_BITS"))
+        bottoms, problems = cfg.numbers("COF_WINDOW_BOTTOM"), []
+        for name, pin in west.items():
+            if base_name(name) != "cof_in_data":
+                continue
+            bit = bit_index(name) % 64
+            low = bottoms[bit // bits] + (bit % bits) * height
+            if not low <= pin[3] <= low + height:
+                problems.append(f"{name} at y {pin[3]:.3f} lies outside the window of RAM bit {bit}")
+        if len([name for name in west if base_name(name) == "cof_in_data"]) != 4 * 2 * bits:
+            problems.append("the coefficient bus does not have 64 bits for each of four RAMs")
+        check.item(f"{source}: coefficient bits in their RAM bit windows", problems)
+        return
 
     # Buses must form contiguous groups, in the plan's order from south to north,
     # with their bits ascending.
@@ -598,9 +615,9 @@ def main():
     check.item("every signal port has one placed pin", problems)
     view = compare_view(check, pins, args.pins) if args.pins else None
     if args.level == "vrx_tile":
-        check_tile_pins(check, pins, target, "database")
+        check_tile_pins(check, pins, target, "database", cfg)
         if view is not None:
-            check_tile_pins(check, view, target, "pin view")
+            check_tile_pins(check, view, target, "pin view", cfg)
     else:
         check_slice_pins(check, pins)
         check_slice_macros(check, block, target)
