@@ -112,7 +112,11 @@ Open:
   each column's inverter hung below the column's padded tap. Since R63 the
   trunk pads each inverter on its own (insertion 3.51 to 3.58 ns against a
   target of 3.55 ns); the root fanout remains for the fourth ECO stage.
-- The tile with the new pin order is not signed off (above).
+- The tile with the new pin order is not signed off (above). The floorplan
+  check of its scan database (`make PLAN=strip check-floorplan`) also fails
+  on one item: global placement left three flops 0.84 um past the core's
+  east edge, beside the east error-slot pins. The place stage legalises
+  them, and sign-off's placement check of R55 passes.
 - One mutant of the patch's RTL survives the locked bench: the copy of
   `MEM_WDATA1` that never loads (survivor 109). The bench writes that word
   of a coefficient RAM only in stream mode, which takes the register write
