@@ -816,10 +816,10 @@ channel before global placement (flow/vrx_slice/capture.py): the capture
 register at ``A_DOUT[i]``, the pin registers of ``A_DIN[i]`` and
 ``A_BM[i]`` with the two levels of select logic in front of them, and the
 first tile's sample registers at their pins' heights, spread over channels
-1 to 3. The west strip holds the host's write data, mask and read-back
-registers of the coefficient RAMs in the same windows, west of
-``cof_ram0``, so that each of their bits also runs east on Metal5 in its
-window. Address and strobe registers stand beside their pins between the
+1 to 3. The west strip holds the host's write data and mask registers of
+the coefficient RAMs in the same windows, west of ``cof_ram0``, and
+channel 0 their read-back registers, so that each of their bits also runs
+east-west on Metal5 in its window. Address and strobe registers stand beside their pins between the
 halves. The cells are fixed for the global
 placer, which ignores region members, and movable again after it.
 

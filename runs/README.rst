@@ -148,6 +148,9 @@ record of each run that decided something follows the table.
    R66  e7c5bcc       vrx_slice   placement     n/a        n/a      n/a       n/a          n/a        354,429 um2  Strip G2, 34 um west strip; 52.6%
    R66  e7c5bcc       vrx_slice   clock tree    -1.23      -23.81   +0.03     n/a          n/a        n/a          182 hold cells, none at a RAM input
    R66  e7c5bcc       vrx_slice   global route  n/a        n/a      n/a       84           n/a        n/a          79 gcells; DPL-0036 on 1 cell, antennas
+   R67  3851585       vrx_slice   placement     n/a        n/a      n/a       n/a          n/a        353,861 um2  Strip G3, read-back in channel 0; 52.5%
+   R67  3851585       vrx_slice   clock tree    -2.02      -146.7   +0.05     n/a          n/a        n/a          161 hold cells, none at a RAM input
+   R67  3851585       vrx_slice   global route  -2.54      -320.2   -0.41     0            n/a        n/a          No overflow; 0 antenna violations
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
@@ -172,4 +175,4 @@ Records
 - r17_fifth_pass.rst: the fifth full pass (R43), the run of release 1.0, to its sign-off
 - r18_sixth_pass.rst: a third ECO pass (R44), and the one-row-pad grid over the turned RAMs with long nets split in the ECO stage (R45)
 - r19_clean_build.rst: clean builds (R49 to R52, R54), the stage for limit misses after the ECO passes, the tile's link diodes with its ECO pass, the top's sign-off with the stage's margin (R53), and the strict antenna deck on R54 with the RAM-tie trials
-- r20_bit_sliced_strip.rst: the bit-sliced RAM strip on the goal's outline: the tile with its pins by bit windows (R55) and seven top candidates judged by the cut-line budget and the trial route, six through the tree and four through the global route (R56 to R64, R66), and the fourth ECO stage's hold repair on R54 (R65)
+- r20_bit_sliced_strip.rst: the bit-sliced RAM strip on the goal's outline: the tile with its pins by bit windows (R55) and seven top candidates judged by the cut-line budget and the trial route, seven through the tree and five through the global route (R56 to R64, R66, R67), and the fourth ECO stage's hold repair on R54 (R65)

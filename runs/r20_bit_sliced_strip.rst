@@ -1,9 +1,9 @@
 .. ====================================================================
-.. r20_bit_sliced_strip.rst : the bit-sliced RAM strip (R55 to R66)
+.. r20_bit_sliced_strip.rst : the bit-sliced RAM strip (R55 to R67)
 .. ====================================================================
 
 ###########################################################
-R55 to R66: the bit-sliced RAM strip on the goal's outline
+R55 to R67: the bit-sliced RAM strip on the goal's outline
 ###########################################################
 
 These runs build the second plan of the specification's section 16
@@ -15,8 +15,10 @@ own, judged by the cut-line budget (``make cutline``) and, as a check of the
 budget, by the trial global route (``make groute-trial``) that R35 to R37
 had. The budget's gate is every cut at most 0.8 of its tracks and every
 channel at most 70% full with the tree and hold cells estimated. No
-candidate passed it. Six went through the tree stage, and the last four
+candidate passed it. Seven went through the tree stage, and the last five
 also through the flow's global route, to see how they miss, as R37 had.
+The last of them, R67, is the first whose global route after the tree ends
+without overflow.
 
 R55: the tile with its pins by bit windows
 ==========================================
@@ -104,9 +106,12 @@ bit slices of section 16.3 are placed by the floorplan stage.
   with the coefficient RAMs' host write data, mask and read-back registers
   in the west strip's bit windows instead of channel 0, the strip 10 um
   wider and channel 3 10 um narrower.
-- R66, candidate G2, the plan as now committed: G with a 34 um west strip
-  and a 56 um channel 3 (commit e7c5bcc with ``WEST_STRIP = 34``,
-  ``COF_RAM_CHANNELS = 79 62 65 56`` and ``BIT_HOST_CHANNEL = west``).
+- R66, candidate G2: G with a 34 um west strip and a 56 um channel 3
+  (commit e7c5bcc with ``WEST_STRIP = 34``, ``COF_RAM_CHANNELS = 79 62 65
+  56`` and ``BIT_HOST_CHANNEL = west``).
+- R67, candidate G3, the plan as now committed: G2 with the host's
+  read-back registers back in channel 0 (commit 3851585 with the
+  ``BIT_HOST_NETS`` that the plan now gives).
 
 The table gives each candidate's budget (``make cutline``; hold cells
 estimated at two a registered RAM input with rising-edge pin registers and
@@ -270,6 +275,20 @@ too many hold cells.
 
    R66: congested gcells of the flow's global route after the tree.
 
+- R67 (G3): placed at 52.5%. Its budget gave 0.65, 0.67, 0.76 and 0.63
+  in channels 0 to 3 as placed (0.71, 0.73, 0.82 and 0.70 estimated), 0.61
+  in the south channel, a worst channel cut of 1.07 (channel 2 at y = 570
+  um), a worst window of 0.72 and a strip cut of 0.40, so it misses the
+  gate on channel 2 and on the channel cuts. The tree stage put in 161 hold
+  cells, none at a RAM input. The flow's global route after the tree ended
+  without a congested gcell, the antenna repair ended with 0 violations
+  after three small rounds (8, 4 and 2 diodes), and the stage wrote its
+  database, the first of any candidate on the goal's outline. After it the
+  estimate gave setup -2.54 ns (TNS -320), hold -0.41 ns and two slew
+  misses, before any ECO pass. After the tree the channels were 0.76, 0.76,
+  0.85 and 0.71 full and the west strip about 0.80. The detour check listed
+  54 nets (43 signal, 11 clock) before the detailed route.
+
 R62's tree has open faults of its own. The root buffer of one inverted
 column tree (``clkbuf_0_clk_west4_inverse``) drives 32 loads against 8, and
 the falling-edge registers' insertion reaches 4.43 ns at the slow corner
@@ -313,9 +332,9 @@ the final stage, the GDS or sign-off.
 Not run or not checked
 ======================
 
-- Only R62 to R64 and R66 went through the flow's global route, and no
-  candidate through a detailed route or sign-off. The global-route stage of
-  R64 and R66 stopped in its antenna repair, so neither has a 5_2_groute.odb. The flat timing, skew and IR drop of none
+- R62 to R64, R66 and R67 went through the flow's global route, and no
+  candidate through sign-off. The global-route stage of R64 and R66 stopped
+  in its antenna repair, so neither has a 5_2_groute.odb. The flat timing, skew and IR drop of none
   were measured.
 - R61's and R62's trial routes and D's were not run, and no tree stage ran
   with the final tile's views.

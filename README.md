@@ -24,7 +24,7 @@ tiles with their 10 um channels, under the supply grid.
 | Release | Commit | Run | Verdicts |
 | --- | --- | --- | --- |
 | 1.0 | 577edd0 (first marked at 355b005) | R54 | `vrx_tile` SIGNOFF PASS 28; `vrx_slice` SIGNOFF OPEN on its die-area goal alone; own checks pass but the top's utilization |
-| 1.1 | in progress | R55 to R66 | not released: no candidate of the bit-sliced strip passes its budget yet |
+| 1.1 | in progress | R55 to R67 | not released: no candidate of the bit-sliced strip passes its budget yet |
 
 The head still builds release 1.0 by default: `make signoff` without a
 `PLAN` gives release 1.0's floorplan and RTL. Release 1.1's work is the
@@ -63,7 +63,7 @@ The second plan puts the top on the die-area goal's outline of 5,733.60 x
 `make PLAN=strip`). It builds from the committed files: its settings in
 flow/vrx_tile/strip.cfg and flow/vrx_slice/strip.cfg, its RTL changes in
 flow/vrx_slice/strip_rtl.patch, which make applies to copies of rtl/.
-Its figures come from runs R55 to R66 (runs/r20_bit_sliced_strip.rst,
+Its figures come from runs R55 to R67 (runs/r20_bit_sliced_strip.rst,
 commits in runs/README.rst).
 
 Done and measured:
@@ -99,10 +99,15 @@ Open:
   global route after the tree had 1,211 and 1,478 congested gcells, over
   `cof_ram0`'s south edge and in the south channel under `cof_ram1`, where
   the budget's worst cut lies. With them in the west strip, it had 32 at a
-  30 um strip (R64) and 79 at 34 um (R66, the plan as committed), but both
-  global-route stages stopped when the antenna repair's diodes found no
-  legal site for a cell at the full west end (DPL-0036 on 8 cells and then
-  on 1).
+  30 um strip (R64) and 79 at 34 um (R66), but both global-route stages
+  stopped when the antenna repair's diodes found no legal site for a cell
+  at the full west end (DPL-0036 on 8 cells and then on 1). With the write
+  data and mask in the 34 um west strip and the read-back in channel 0 (R67,
+  the plan as committed), the flow's global route after the tree ended
+  without overflow and with no antenna violation, the first on the goal's
+  outline. Its estimate before any ECO pass is setup -2.54 ns and hold
+  -0.41 ns; R67 still misses the budget's gate on channel 2 (0.82) and on
+  the channel cuts (1.07).
 - After the tree, channels 1 and 2 are 85 to 87% full (R62 to R66), above
   the budget's estimates at placement by 0.02 to 0.07. The goal's outline
   leaves the channels too few rows for the RAM strip's cells, so the next
