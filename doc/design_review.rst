@@ -258,7 +258,8 @@ FR-2   The channel cuts are over capacity before the tree          high      Les
        (channel 1 at 1.58, 306 nets on 194 tracks)                           channels (specification, section 13.3): the bit-     cut is 1.42 to 2.52, low in channel 0 on the host's
                                                                              sliced strip of section 16                           path. The trial routes of R56 and R57 have 0 and 3
                                                                                                                                   congested gcells, but R62's global route after the
-                                                                                                                                  tree has 1,211 there and in the south channel. Open
+                                                                                                                                  tree has 1,211 there and in the south channel, and
+                                                                                                                                  R67's none (cut 1.07). Open
 FR-3   The north margin holds three whole rows, not four: the      low       Add one row (``NORTH_MARGIN`` of 19.78 um) or state  Floorplan of the next candidate
        fourth falls inside the 2.88 um halo above the tiles and              three rows
        RAMs
@@ -330,9 +331,9 @@ AR-1   At R37's RAM height ``A_DOUT[i]`` lies at 230.7 + 11.24i    high      The
                                                                                                                                   Open
 AR-2   The host's bit-sliced data, mask and read-back registers    high      The coefficient RAMs' host registers apart from the  R60 and R62 with them in channel 0: its cut 1.42
        do not fit the 20 um west strip, and the small RAMs' 144              small RAMs', with a copy of the staging words        to 1.76, 1,211 congested gcells after the tree.
-       host nets would climb it                                              (strip_rtl.patch), bit-sliced in a west strip        R64 and R66 with them in a 30 and a 34 um west
-                                                                             widened to 34 um                                     strip: 32 and 79 congested gcells, the stage then
-                                                                                                                                  stopped on antenna cells there. Open
+       host nets would climb it                                              (strip_rtl.patch); write data and mask bit-sliced    R64 and R66 with all in the west strip: the stage
+                                                                             in a west strip widened to 34 um, read-back in       stopped on antenna cells there. R67: no overflow
+                                                                             channel 0                                            after the tree. Open: budget gate, detailed route
 AR-3   A later clock branch for the pin registers keeps hold only  medium    The pin registers launch on the falling edge         Section 16.5 (margins at both corners); the tree
        with a delay cell on every RAM input, and uses the whole              (section 16.5); the falling-edge flops end each      stage of R62 (63 hold cells, one at a RAM input,
        skew limit                                                            core chain's west segment, before its lockup latch   against 1,894 at RAM inputs in R54); the top bench

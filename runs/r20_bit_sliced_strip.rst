@@ -289,6 +289,11 @@ too many hold cells.
   0.85 and 0.71 full and the west strip about 0.80. The detour check listed
   54 nets (43 signal, 11 clock) before the detailed route.
 
+.. figure:: img/r67_tree.png
+   :width: 100%
+
+   R67 after the tree, under the supply grid.
+
 R62's tree has open faults of its own. The root buffer of one inverted
 column tree (``clkbuf_0_clk_west4_inverse``) drives 32 loads against 8, and
 the falling-edge registers' insertion reaches 4.43 ns at the slow corner
