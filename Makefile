@@ -199,8 +199,8 @@ $$($(1)_DIR)/5_3_droute.odb: $$($(1)_DIR)/5_2_groute.odb FORCE
 	       scripts/route_detour.py scripts/layout_checks/common.py flow/settings.py \
 	       constraints/$(2).func.sdc $$($(1)_VIEWS) \
 	  --cmd "mkdir -p $$($(1)_DIR)/reports; \
-	         $$(ROUTE_DETOUR) --level $(2) --db $$< --settings $$($(1)_CFG)/route.cfg \
-	           > $$($(1)_DIR)/reports/route_detours.txt 2>&1; status=\$$$$?; \
+	         status=0; $$(ROUTE_DETOUR) --level $(2) --db $$< --settings $$($(1)_CFG)/route.cfg \
+	           > $$($(1)_DIR)/reports/route_detours.txt 2>&1 || status=\$$$$?; \
 	         tail -n 1 $$($(1)_DIR)/reports/route_detours.txt; [ \$$$$status -ne 2 ] || exit 2; \
 	         $$($(1)_ENV) SETTINGS='$$($(1)_CFG)/floorplan.cfg $$($(1)_CFG)/route.cfg $$(wildcard $$($(1)_CFG)/droute.cfg) $$($(1)_PLAN_CFG)' \
 	         INPUT=$$< OUTPUT=$$@ $$(RUN) $$($(1)_DIR)/logs/5_3_droute.log $$(OPENROAD) flow/droute.tcl"
