@@ -287,7 +287,11 @@ too many hold cells.
   estimate gave setup -2.54 ns (TNS -320), hold -0.41 ns and two slew
   misses, before any ECO pass. After the tree the channels were 0.76, 0.76,
   0.85 and 0.71 full and the west strip about 0.80. The detour check listed
-  54 nets (43 signal, 11 clock) before the detailed route.
+  54 nets (43 signal, 11 clock) before the detailed route, and the first
+  start of the detailed-route stage stopped there: the recipe took the
+  check's status after the command, which the stage's shell (``bash -e``)
+  never reached on a listed net. The recipe now takes it with ``||``
+  (commit cc0f960), and the stage ran on.
 
 .. figure:: img/r67_tree.png
    :width: 100%
