@@ -764,7 +764,7 @@ flow/vrx_slice/strip.cfg, which every stage reads after its own, and its
 RTL changes are flow/vrx_slice/strip_rtl.patch, which make applies to copies
 of the design's files. The released plan stays the default.
 
-The channels east of the four RAMs are 79.4, 62.1, 65.5 and 56.2 um wide,
+The channels east of the four RAMs are 79.4, 62.1, 65.5 and 56.3 um wide,
 the west strip 34.1 um and the east strip 44.2 um. The coefficient RAMs
 stand level with the tiles, and the south channel takes the 96.7 um left
 under them. The north margin is 16.82 um, four row heights above the tile
@@ -920,3 +920,9 @@ pins and two ``sg13g2_dlygate4sd3_1`` for every registered RAM input (none
 with falling-edge pin registers). runs/r20_bit_sliced_strip.rst records
 every candidate with its budget, trial global route and, where one was run,
 its tree stage.
+
+No candidate has passed the gate yet. The densities after the tree exceed
+the estimates at placement by 0.02 to 0.07 (runs R62 and R63), because the
+tree stage's setup repair also sizes and buffers. The plan as committed
+(run R67) misses the gate on channel 2 and on the channel cuts, and its
+global route after the tree ends without overflow.
