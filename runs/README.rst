@@ -126,7 +126,7 @@ record of each run that decided something follows the table.
    R54  2c28679       vrx_slice   sign-off      +0.353     0.00     +0.001    n/a          0          445,052 um2  OPEN: die-area goal alone; as R53
    R54  2c28679       flat        flat timing   +0.092     0.00     +0.001    n/a          n/a        n/a          Skew 0.727 ns slow; PASS
    R55  8f6117c       vrx_tile    global route  n/a        n/a      n/a       congested    n/a        n/a          Strip pins two tracks apart
-   R55  b3ed7db       vrx_tile    sign-off      -0.285     n/a      -0.023    0            0          301,380 um2  Strip pins, one ECO pass; FAIL 24
+   R55  e790f6c       vrx_tile    sign-off      -0.285     n/a      -0.023    0            0          301,380 um2  Strip pins, one ECO pass; FAIL 24
    R55  b3ed7db       vrx_tile    sign-off      -0.254     n/a      -0.021    0            0          301,880 um2  Four ECO passes; FAIL 26 (slack)
    R55  125d455       vrx_tile    sign-off      -0.254     n/a      pass      0            0          n/a          With the stage's hold repair; setup only
    R56  eec5bed       vrx_slice   global route  -0.32      -3.81    n/a       0            n/a        350,179 um2  Strip A, trial at placement; 51.9%
