@@ -38,10 +38,12 @@ Every figure in this section and in the targets table comes from run R54
 fresh clone, begun in an empty build folder at commit 361f371. Commit
 2c28679 was pulled into the clone before the top's fourth ECO stage began.
 It changes only that stage's script and settings and documents, so every
-stage of R54 was made from the flow files of commit 2c28679, and the commits
-after it change only documents and records. R54 gave the same netlists, DEF
-files and sign-off figures as R53, which reached them in steps in one
-folder.
+stage of R54 was made from the flow files of commit 2c28679. R54 gave the
+same netlists, DEF files and sign-off figures as R53, which reached them in
+steps in one folder. The head's released plan differs from commit 2c28679
+in the fourth ECO stage's hold repair (R65), which was not signed off, and
+in reports and checks that change no cell (the detour listing, the strict
+antenna deck, the strip plan's options).
 
 - **`vrx_tile` is signed off**: SIGNOFF PASS with all 28 checks in R54 (and
   in R53). Setup +0.092 ns, hold +0.018 ns, with 652 link diodes and
