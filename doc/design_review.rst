@@ -333,7 +333,8 @@ AR-2   The host's bit-sliced data, mask and read-back registers    high      The
        do not fit the 20 um west strip, and the small RAMs' 144              small RAMs', with a copy of the staging words        to 1.76, 1,211 congested gcells after the tree.
        host nets would climb it                                              (strip_rtl.patch); write data and mask bit-sliced    R64 and R66 with all in the west strip: the stage
                                                                              in a west strip widened to 34 um, read-back in       stopped on antenna cells there. R67: no overflow
-                                                                             channel 0                                            after the tree. Open: budget gate, detailed route
+                                                                             channel 0                                            after the tree, detailed route with 0 violations.
+                                                                                                                                  Open: budget gate, ECO passes, sign-off
 AR-3   A later clock branch for the pin registers keeps hold only  medium    The pin registers launch on the falling edge         Section 16.5 (margins at both corners); the tree
        with a delay cell on every RAM input, and uses the whole              (section 16.5); the falling-edge flops end each      stage of R62 (63 hold cells, one at a RAM input,
        skew limit                                                            core chain's west segment, before its lockup latch   against 1,894 at RAM inputs in R54); the top bench

@@ -924,5 +924,6 @@ its tree stage.
 No candidate has passed the gate yet. The densities after the tree exceed
 the estimates at placement by 0.02 to 0.07 (runs R62 and R63), because the
 tree stage's setup repair also sizes and buffers. The plan as committed
-(run R67) misses the gate on channel 2 and on the channel cuts, and its
-global route after the tree ends without overflow.
+(run R67) misses the gate on channel 2 and on the channel cuts, while its
+global route after the tree ends without overflow and its detailed route
+without a violation.

@@ -151,6 +151,7 @@ record of each run that decided something follows the table.
    R67  3851585       vrx_slice   placement     n/a        n/a      n/a       n/a          n/a        353,861 um2  Strip G3, read-back in channel 0; 52.5%
    R67  3851585       vrx_slice   clock tree    -2.02      -146.7   +0.05     n/a          n/a        n/a          161 hold cells, none at a RAM input
    R67  3851585       vrx_slice   global route  -2.54      -320.2   -0.41     0            n/a        n/a          No overflow; 0 antenna violations
+   R67  cc0f960       vrx_slice   detail route  n/a        n/a      n/a       n/a          0          n/a          17 passes, 44 min at 12 threads; 54 antenna nets
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records

@@ -18,7 +18,7 @@ channel at most 70% full with the tree and hold cells estimated. No
 candidate passed it. Seven went through the tree stage, and the last five
 also through the flow's global route, to see how they miss, as R37 had.
 The last of them, R67, is the first whose global route after the tree ends
-without overflow.
+without overflow, and it was also routed in detail without a violation.
 
 R55: the tile with its pins by bit windows
 ==========================================
@@ -292,6 +292,27 @@ too many hold cells.
   check's status after the command, which the stage's shell (``bash -e``)
   never reached on a listed net. The recipe now takes it with ``||``
   (commit cc0f960), and the stage ran on.
+- R67's detailed route (``make slice-droute``, 12 threads, flow of commit
+  cc0f960) ended after 17 passes and 43 minutes with 0 violations, the
+  first detailed route of the top on the goal's outline. The violations
+  fell from 14,330 after the first pass to 1,053 after the tenth, almost
+  all Metal5 shorts of the bit buses, and to 0 after the sixteenth. The
+  route has 3,466,382 um of wire and 168,014 vias, and 54 nets (61 pins)
+  over the antenna ratio, which the ECO passes repair (R54 had 58 after its
+  detailed route). The ECO passes, the final stage and sign-off were not
+  run.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14330.
+   [INFO DRT-0199]   Number of violations = 1053.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 54 net violations.
+
+.. figure:: img/r67_routed.png
+   :width: 100%
+
+   R67 after its detailed route, with the bit buses on Metal5 over the RAMs.
 
 .. figure:: img/r67_tree.png
    :width: 100%
@@ -341,8 +362,9 @@ the final stage, the GDS or sign-off.
 Not run or not checked
 ======================
 
-- R62 to R64, R66 and R67 went through the flow's global route, and no
-  candidate through sign-off. The global-route stage of R64 and R66 stopped
+- R62 to R64, R66 and R67 went through the flow's global route, and R67
+  alone through the detailed route. No candidate went through the ECO
+  passes or sign-off. The global-route stage of R64 and R66 stopped
   in its antenna repair, so neither has a 5_2_groute.odb. The flat timing, skew and IR drop of none
   were measured.
 - R61's and R62's trial routes and D's were not run, and no tree stage ran

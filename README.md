@@ -94,9 +94,9 @@ Done and measured:
 Open:
 
 - No candidate passes the budget's gate. The fullest channel reaches 0.75
-  to 1.02 with the estimates, and the worst channel cut 1.10 to 2.52, low
-  in channel 0 on the host's path. No candidate was detail-routed or
-  signed off.
+  to 1.02 with the estimates, and the worst channel cut 1.07 to 2.52, low
+  in channel 0 on the host's path. Only R67 was routed in detail, and no
+  candidate was signed off.
 - With the coefficient RAMs' host registers in channel 0 (R62, R63), the
   global route after the tree had 1,211 and 1,478 congested gcells, over
   `cof_ram0`'s south edge and in the south channel under `cof_ram1`, where
@@ -106,10 +106,12 @@ Open:
   at the full west end (DPL-0036 on 8 cells and then on 1). With the write
   data and mask in the 34 um west strip and the read-back in channel 0 (R67,
   the plan as committed), the flow's global route after the tree ended
-  without overflow and with no antenna violation, the first on the goal's
-  outline. Its estimate before any ECO pass is setup -2.54 ns and hold
-  -0.41 ns; R67 still misses the budget's gate on channel 2 (0.82) and on
-  the channel cuts (1.07).
+  without overflow and with no antenna violation, and the detailed route
+  ended after 17 passes with 0 violations and 54 antenna nets: the first
+  routed top on the goal's outline (5,883,018 um2). Its estimate after the
+  global route, before any ECO pass, is setup -2.54 ns and hold -0.41 ns.
+  R67 still misses the budget's gate on channel 2 (0.82) and on the channel
+  cuts (1.07), and its ECO passes and sign-off were not run.
 - After the tree, channels 1 and 2 are 85 to 87% full (R62 to R66), above
   the budget's estimates at placement by 0.02 to 0.07. The goal's outline
   leaves the channels too few rows for the RAM strip's cells, so the next
