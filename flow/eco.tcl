@@ -187,6 +187,49 @@ if {[setting ECO_MAX_WIRE_LENGTH] > 0 && [llength $long_nets]} {
     }
 }
 
+# -----------------------------------------------------------------------------
+# Weak drivers on long wires
+# -----------------------------------------------------------------------------
+# In R55 an sg13g2_a22oi_1, the kit's only size of that gate, drove 112 fF of
+# routed wire 284 um to its one load and read 1.46 ns of slew at the slow
+# corner: under the kit's limit of 2.51 ns, so no limit repair saw it, and
+# the setup repair's buffering of the net failed (RSZ-0075). Six endpoints
+# behind it missed setup by up to 0.254 ns. On every path short of the setup
+# margin on the extraction, a cell output that reads more than
+# ECO_SLOW_NET_SLEW (ns; 0 leaves this out) gets one ECO_SLOW_NET_BUFFER
+# beside it that takes all its loads, so that the weak cell drives a stub.
+proc slow_net_drivers {limit margin} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach path [find_timing_paths -path_delay max -slack_max $margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+            if {[get_property $pin slew_max] <= $limit} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            dict set drivers [get_full_name $pin] [$net getName]
+        }
+    }
+    return $drivers
+}
+if {[setting ECO_SLOW_NET_SLEW] > 0} {
+    set added 0
+    dict for {pin name} [slow_net_drivers [setting ECO_SLOW_NET_SLEW] [setting SETUP_MARGIN]] {
+        set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+        lassign [$inst getLocation] x y
+        incr added
+        puts "eco: slow net $name of $pin ([format %.3f [get_property [get_pins $pin] slew_max]] ns), buffered at its driver"
+        insert_buffer -buffer_cell [setting ECO_SLOW_NET_BUFFER] -net [get_nets $name] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name eco_slow_$added -net_name eco_slow_net_$added
+    }
+    puts "eco: $added slow nets buffered at their drivers"
+}
+
 # Setup is repaired with the test inputs held, as in the functional mode. Freed,
 # they open a reset path that no repair can mend (RSZ-0062). Cells are only
 # resized or swapped, so no net is split.
