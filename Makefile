@@ -628,6 +628,15 @@ ir-total:
 
 # The top's hold cells by the pin that each one serves, those of the tree
 # stage and those that global route adds.
+# The setup misses of the top's detailed route on its first ECO pass's
+# extraction, by endpoint and startpoint class (a listing).
+.PHONY: setup-classes
+setup-classes:
+	@$(slice_ENV) SETTINGS='$(slice_CFG)/floorplan.cfg $(slice_CFG)/route.cfg $(slice_PLAN_CFG)' \
+	  DB=$(slice_DIR)/5_3_droute.odb SPEF=$(slice_DIR)/5_4_eco_routed OUT=$(slice_DIR)/reports/setup_classes.txt \
+	  $(RUN) $(slice_DIR)/logs/setup_classes.log $(OPENROAD) scripts/setup_classes.tcl
+	@sed -n '/^class summary/,$$p' $(slice_DIR)/reports/setup_classes.txt
+
 .PHONY: hold-cells
 hold-cells:
 	@DB=$(slice_DIR)/5_1_cts.odb BASE= OUT=$(slice_DIR)/reports/hold_cells_cts.txt \

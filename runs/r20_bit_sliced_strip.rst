@@ -334,6 +334,64 @@ D (54.4%), the buffers and sizes that the half-period paths into the pin
 registers took at placement. Removing the feeder's 256 output registers in
 E brought it back to 51.9%.
 
+R67's first ECO pass: the half-period paths into the pin registers
+==================================================================
+
+The first ECO pass (``make PLAN=strip TILE_VIEW_SOURCE=4_place
+slice-final``, 8 threads, the flow of commit cf68a60) ran on R67's detailed
+route and read on its extraction:
+
+.. code-block:: text
+
+   eco: extracted, setup: worst -4.8425 ns, 976 endpoints short
+   eco: extracted, hold: worst -0.5694 ns, 252 endpoints short
+   eco: after repair, setup: worst -4.3703 ns, 214 endpoints short
+   eco: after repair, hold: worst 0.0806 ns, 0 endpoints short
+
+The pass was stopped in its detailed route, since no pass could mend
+4.37 ns. An own timing of the detailed route on that extraction (``make
+PLAN=strip setup-classes``, scripts/setup_classes.tcl: scan enable held at
+0, one path an endpoint) found 444 endpoints short, every
+one on a half-period path into a falling-edge pin register. The table
+groups them by the register's output net and the startpoint's.
+
+.. table:: R67's setup misses on the extraction, by class
+   :widths: auto
+
+   =================================================  =========  ==========
+   Endpoint <- startpoint                             Endpoints  Worst (ns)
+   =================================================  =========  ==========
+   ``cof_pin_data`` <- ``u_update.factor_offset``     114        -4.595
+   ``cof_address`` <- ``u_update.burst``              11         -2.773
+   ``cof_pin_data`` <- ``u_update.burst``             14         -2.484
+   ``cof_pin_mask`` <- ``u_update.burst``             64         -2.426
+   ``cof_ram3`` strobes <- ``burst``                  3          -1.925
+   ``cof_address``, mask <- ``factor_offset``         75         -1.359
+   ``cof_ram2`` strobes <- ``factor_offset``          3          -0.972
+   ``err_ram*`` pins <- the accumulator's write       107        -0.708
+   ``cof_address`` <- ``feed_request``                12         -0.441
+   ``cof_pin_data``, mask <- ``host_ram``             28         -0.439
+   ``err_pin_data`` <- the accumulator, the capture   13         -0.170
+   =================================================  =========  ==========
+
+The update engine stands in the south channel. Its factor write ran from
+its control registers there, through the select of the factor's field in
+the captured word, the saturating add, the arbiter's priority select and
+the pin registers' load enable (``access``, about 140 loads a RAM), to the
+pin registers of ``cof_ram2`` and ``cof_ram3`` 700 um to the north, in half
+a period. The worst path has 22 cells, among them an ``sg13g2_o21ai_1``
+driving 131 fF at 1.96 ns of slew. Section 16.5 of the specification had
+named these paths as the falling edge's cost, without wire.
+
+The fix is in the RTL of the plan (commit 6e5035e): the update engine
+registers its coefficient requests, address, data and mask, deciding each
+read one step earlier so that it reaches the arbiter at the same step, and
+each write from the captured word a full cycle before it reaches the
+arbiter (the RAMs take it one edge later, at B + 4e + 7); and the pin
+registers' address, data and mask load at every falling edge without the
+``access`` enable, taking the host's registers when no client asks. The
+locked top bench passes on it (16 of 16, band 1,536, latency 47).
+
 R65: the fourth ECO stage's hold repair on R54
 ==============================================
 
