@@ -339,11 +339,15 @@ AR-3   A later clock branch for the pin registers keeps hold only  medium    The
        with a delay cell on every RAM input, and uses the whole              (section 16.5); the falling-edge flops end each      stage of R62 (63 hold cells, one at a RAM input,
        skew limit                                                            core chain's west segment, before its lockup latch   against 1,894 at RAM inputs in R54); the top bench
                                                                                                                                   on the patch (16 of 16); the scan stitching of R59
-                                                                                                                                  and R62. Open: R62's falling-edge insertion reaches
-                                                                                                                                  4.43 ns, flat skew not measured
+                                                                                                                                  and R62. R67's extraction: 444 setup misses, all
+                                                                                                                                  half-period paths into the pin registers (worst
+                                                                                                                                  -4.84 ns from the update engine), fixed in the RTL
+                                                                                                                                  at 6e5035e. Open: timing of that fix after
+                                                                                                                                  routing, flat skew not measured
 AR-4   The update engine's element is already 28 nets, each        medium    Its north-south runs are budgeted in channels 2 and  The budget's channel cuts of R56 to R61 (channel 2
-       reaching three heights in ``cof_ram2`` and ``cof_ram3``               3; no output register was added, so an element       at 1.01 to 1.34 in R60); the update runs of the
-                                                                             keeps four steps                                     top bench on the patch pass
+       reaching three heights in ``cof_ram2`` and ``cof_ram3``               3; its coefficient requests leave through            at 1.01 to 1.34 in R60); the update runs of the
+                                                                             registers, the read decided one step early, so an    top bench on the patch pass (16 of 16 at 6e5035e)
+                                                                             element keeps four steps (section 16.4)
 AR-5   A whole-height cut over a RAM reads 0.48 while one bit      medium    Every 11.24 um bit window over each RAM and across   The window rows of ``make cutline``: worst window
        window is crossed by 15 to 18 nets on about 18.7 tracks               each channel is a cut of its own                     0.69 to 0.95 in R56 to R61; bad inputs in
                                                                                                                                   tests/cases/cutline (``make cutline-selftest``)

@@ -841,6 +841,18 @@ same band of 1,536 cycles and latency of 47 cycles.
   ``MEM_WDATA`` and ``MEM_MASK`` words, and their read-back is registered
   apart from the small RAMs'. The small RAMs' host path keeps the original
   registers at the south-west.
+- The update engine's coefficient requests, address, data and mask leave
+  through registers. It decides each factor read one step early, so that
+  the read reaches the arbiter at the same step as before, and each factor
+  write from the captured word a full cycle before it reaches the arbiter.
+  Without them the paths from the engine's control registers in the south
+  channel to the pin registers of ``cof_ram2`` and ``cof_ram3`` had half a
+  period for 22 cells and 700 um of wire (run R67, -4.84 ns).
+- The pin registers' address, data and mask load at every falling edge,
+  without a hold on the request. With no request they take the host's
+  registers, which stand still between host accesses, and the disabled
+  RAM ignores them. This takes one select and a load enable of about 140
+  loads a RAM off the half-period paths.
 
 The table gives the RAM schedule of the plan. F is the edge at which the
 symbol's first ``frm_symbol`` is taken, C the edge at which the accumulator
@@ -858,14 +870,16 @@ captures an error slot, and B = F + 16 + 32j the start of update burst j.
    Accumulator write back                  C + 3                  C + 4
    Update sum read, element e              B + 4e + 1             B + 4e + 2       B + 4e + 3
    Update factor read, element e           B + 4e + 3             B + 4e + 4       B + 4e + 5
-   Update factor write, element e          B + 4e + 5             B + 4e + 6
+   Update factor write, element e          B + 4e + 6             B + 4e + 7
    Update sum clear                        B + 21                 B + 22
    ======================================  =====================  ===============  ==================
 
 The first tile takes word w from the capture registers from edge F + 9 + w,
 as it took it from the feeder output register before. The write backs of
-the accumulator and of the update engine reach their RAM one edge earlier
-than in the released RTL, with the same data. A host write is committed at a
+the accumulator reaches its RAM one edge earlier than in the released RTL,
+with the same data; the update engine's factor write reaches its RAM at the
+same edge as in the released RTL, one edge before the next element's
+factor read. A host write is committed at a
 falling edge, so a core reset in the half period before it now cuts the
 write, which the interface description allows.
 
