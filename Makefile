@@ -435,7 +435,9 @@ route-detour-selftest: $(DETOUR_SELFTEST_DB)
 # A candidate floorplan goes on to global route only when every cut uses at
 # most 0.8 of its tracks and every channel would fill at most 70% of its
 # rows with the tree and hold cells to come.
-CUTLINE_OPTIONS ?= --limit 0.8 --density-limit 0.70
+# The strip plan's pin registers launch on the falling edge and take no hold
+# cell (R62 to R67: none at a RAM input), so its budget estimates none.
+CUTLINE_OPTIONS ?= --limit 0.8 --density-limit 0.70 $(if $(filter strip,$(PLAN)),--hold-cells-per-pin 0)
 cutline: $(slice_DIR)/4_place.odb
 	@mkdir -p $(slice_DIR)/reports
 	@$(ODB_PY) scripts/cutline/cutline.py --db $< --settings flow/vrx_slice/floorplan.cfg flow/vrx_slice/route.cfg $(slice_PLAN_CFG) \
