@@ -46,9 +46,12 @@ SLICE_JSON      ?= design.json
 # top is then built from the copies, and $(PLAN)-bench signs off their
 # design and bench steps.
 PLAN_RTL_PATCH := $(if $(PLAN),$(wildcard flow/vrx_slice/$(PLAN)_rtl.patch))
+SLICE_TOML := signoff/vrx_slice.toml
 ifneq ($(PLAN_RTL_PATCH),)
 PLAN_RTL   := build/$(PLAN)_rtl
 SLICE_JSON := $(PLAN_RTL)/design.json
+# The top's sign-off reads the copies too.
+SLICE_TOML := $(PLAN_RTL)/vrx_slice.toml
 
 $(PLAN_RTL)/design.json: FORCE
 	@$(STAMP) $@.stamp --out $@ $(PLAN_RTL)/vrx_slice.toml \
@@ -532,7 +535,7 @@ tile-early: $(tile_DIR)/3_gplace.odb
 	signoff run signoff/vrx_tile.toml --early $< --out $(SIGNOFF_OUT)/vrx_tile.early
 
 slice-early: $(slice_DIR)/1_synth.v tile-abstract
-	signoff run signoff/vrx_slice.toml --early $< --out $(SIGNOFF_OUT)/vrx_slice.early
+	signoff run $(SLICE_TOML) --early $< --out $(SIGNOFF_OUT)/vrx_slice.early
 
 xcheck: $(tile_DIR)/1_synth.v $(slice_DIR)/1_synth.v
 	$(PYTHON) scripts/xcheck/xcheck.py
@@ -677,7 +680,7 @@ tile-signoff: tile-gds tile-abstract
 	signoff run signoff/vrx_tile.toml --out $(SIGNOFF_OUT)/vrx_tile
 
 slice-signoff: slice-gds tile-signoff
-	signoff run signoff/vrx_slice.toml --out $(SIGNOFF_OUT)/vrx_slice
+	signoff run $(SLICE_TOML) --out $(SIGNOFF_OUT)/vrx_slice
 
 own-checks:
 	$(MAKE) -k own-layout-checks flat-timing ir-total clock-slew tile-scan-sim slice-scan-sim xcheck

@@ -152,6 +152,10 @@ record of each run that decided something follows the table.
    R67  3851585       vrx_slice   clock tree    -2.02      -146.7   +0.05     n/a          n/a        n/a          161 hold cells, none at a RAM input
    R67  3851585       vrx_slice   global route  -2.54      -320.2   -0.41     0            n/a        n/a          No overflow; 0 antenna violations
    R67  cc0f960       vrx_slice   detail route  n/a        n/a      n/a       n/a          0          n/a          17 passes, 44 min at 12 threads; 54 antenna nets
+   R67  cf68a60       vrx_slice   ECO           -4.370     n/a      +0.081    n/a          n/a        n/a          First pass; 444 half-period misses; stopped
+   R68  6e5035e       vrx_tile    sign-off      -0.025     n/a      +0.018    0            0          301,890 um2  Weak drivers buffered; FAIL 26 (slack, record)
+   R69  6e5035e       vrx_slice   synthesis     n/a        n/a      n/a       n/a          n/a        223,857 um2  Registered update requests; 11,607 cells
+   R69  6e5035e       vrx_slice   placement     n/a        n/a      n/a       n/a          n/a        323,649 um2  R67's outline; 48.0%, ch 2 at 0.84
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
