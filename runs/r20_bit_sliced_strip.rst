@@ -392,6 +392,95 @@ registers' address, data and mask load at every falling edge without the
 ``access`` enable, taking the host's registers when no client asks. The
 locked top bench passes on it (16 of 16, band 1,536, latency 47).
 
+R68 and R69: the strip tile signed off but for its record
+===========================================================
+
+R68 is ``make PLAN=strip NUM_CORES=6 -k tile-signoff`` on a copy of R55's
+build, with the flow of commit 6e5035e: the ECO stage buffers weak drivers
+(flow/eco.tcl, "Weak drivers on long wires"). On every path short of the
+setup margin on the extraction, a cell output that reads more slew than
+``ECO_SLOW_NET_SLEW`` gets an ``sg13g2_buf_4`` beside it that takes all its
+loads. The tile's second pass sets 1.0 ns, and it buffered R55's a22oi_1:
+
+.. code-block:: text
+
+   eco: slow net _07832_ of _15211_/Y (1.460 ns), buffered at its driver
+   eco: extracted, setup: worst -0.0247 ns, 4 endpoints short
+
+Sign-off then gave SIGNOFF FAIL with 26 passed, on slack (-0.0246 ns on
+one endpoint) and record. The path has an a22oi_1 at 0.59 ns and an
+o21ai_1 at 0.50 ns of slew. R69 ran the same build again from the second
+pass (commit 88430fb): 0.45 ns in the second and third passes, and a setup
+margin of 0.10 ns in the third, whose estimate after repair had read
++0.046 ns where its extraction gave -0.025 ns. The second pass buffered
+four nets and the third six.
+
+.. table:: The strip tile's sign-off, R55 against R68 and R69
+   :widths: auto
+
+   =======================  ===================  ===================  ===================
+   Figure                   R55, with hold pass  R68                  R69
+   =======================  ===================  ===================  ===================
+   Verdict                  FAIL 26              FAIL 26              FAIL 27 (record)
+   Setup, slow corner       -0.254 ns (6)        -0.0246 ns (1)       +0.0530 ns
+   Hold, fast corner        pass                 +0.0180 ns           +0.0178 ns
+   Cell area                n/a                  301,890 um2          302,120 um2
+   Wire length              n/a                  1.0865 m             1.0865 m
+   Power                    n/a                  13.681 mW            13.691 mW
+   Die area                 470,880 um2          470,880 um2          470,880 um2
+   =======================  ===================  ===================  ===================
+
+R69 passes every check but ``record``, which compares its figures with the
+released tile's in runs/signoff.csv: the wire length (1.0865 m against
+0.9839 m), the power (13.691 mW against 13.233 mW) and the excepted
+endpoints (531 against 530) moved by more than 2%. The longer wire is the
+bus from the windows' pins to the middle of the tile. The tile's views
+for the top candidates below are R69's.
+
+R70 and R71: the registered update requests on the goal's outline
+=================================================================
+
+The RTL of commit 6e5035e (section 16.4 of the specification) synthesised
+to 11,607 cells and 223,857 um2, against R67's 13,740 cells and 245,058 um2:
+the pin registers' load enables (about 900 selects) are gone.
+
+- R70 (candidate H): R67's floorplan and settings with the new RTL and the
+  views of R68's tile. Placed at 48.0% (323,649 um2 in 674,222 um2 of free
+  core), under the 52 +- 2% of the top's target. The tree stage put in 120
+  hold cells and read setup -0.39 ns (TNS -7.38) against R67's -2.02 ns
+  (TNS -146.7); the global route after it had no overflow, repaired its
+  antennas to 0 violations and read setup -0.91 ns (TNS -33.2) and hold
+  -0.15 ns, against R67's -2.54 ns (TNS -320) and -0.41 ns. The worst
+  paths now run from the error RAMs' capture registers through the
+  accumulator's add to the error RAMs' falling-edge pin registers
+  (``err_capture[108]`` to ``err_pin_data[42]``, 22 cells).
+- R71 (candidate I): H with the channels east of the coefficient RAMs at
+  77, 52, 65 and 50 um and a 32 um east strip (``COF_RAM_CHANNELS``,
+  ``EAST_STRIP``), 30.24 um narrower in all, so that the top comes back to its
+  utilization target with the smaller logic: 5,703.36 x 1,026.06 um
+  (5,851,990 um2), placed at 50.4% (324,433 um2 in 643,474 um2) with R69's
+  tile views. The channels took the width where R70's were emptiest
+  (channel 1 at 0.47 placed).
+
+.. table:: Budgets of R70 and R71 (``make PLAN=strip cutline``)
+   :widths: auto
+
+   ======================  ============  ============
+   Figure                  R70 (H)       R71 (I)
+   ======================  ============  ============
+   Placed utilization      48.0%         50.4%
+   Worst channel cut       1.02 (ch 2)   1.10 (ch 2)
+   Channel 0 density       0.63 / 0.70   0.63 / 0.70
+   Channel 1 density       0.47 / 0.51   0.47 / 0.51
+   Channel 2 density       0.76 / 0.84   0.72 / 0.80
+   Channel 3 density       0.53 / 0.59   0.56 / 0.63
+   South channel density   0.57 / 0.63   0.59 / 0.65
+   ======================  ============  ============
+
+Both miss the budget's gate on channel 2 and its cuts, as R67 did (0.82
+and 1.07), and R71 went on to the tree stage and the global route to see
+how it misses, as R62 to R67 had.
+
 R65: the fourth ECO stage's hold repair on R54
 ==============================================
 
