@@ -848,6 +848,11 @@ same band of 1,536 cycles and latency of 47 cycles.
   Without them the paths from the engine's control registers in the south
   channel to the pin registers of ``cof_ram2`` and ``cof_ram3`` had half a
   period for 22 cells and 700 um of wire (run R67, -4.84 ns).
+- The accumulator's write back leaves through a register too, so that its
+  saturating add has a full cycle from the capture register (run R70: -0.91
+  ns after global route on the half period). Its two modes of a RAM report
+  one cycle apart in pairs six cycles apart, so their reads and write backs
+  still take four different cycles of the six.
 - The pin registers' address, data and mask load at every falling edge,
   without a hold on the request. With no request they take the host's
   registers, which stand still between host accesses, and the disabled
@@ -867,7 +872,7 @@ captures an error slot, and B = F + 16 + 32j the start of update burst j.
    Feeder read of word w                   F + 7 + w              F + 8 + w        F + 9 + w
    ``bits_ram`` read for tone n            F + 6 + 6n             F + 7 + 6n       F + 8 + 6n
    Accumulator read                        C + 1                  C + 2            C + 3
-   Accumulator write back                  C + 3                  C + 4
+   Accumulator write back                  C + 4                  C + 5
    Update sum read, element e              B + 4e + 1             B + 4e + 2       B + 4e + 3
    Update factor read, element e           B + 4e + 3             B + 4e + 4       B + 4e + 5
    Update factor write, element e          B + 4e + 6             B + 4e + 7
@@ -876,10 +881,9 @@ captures an error slot, and B = F + 16 + 32j the start of update burst j.
 
 The first tile takes word w from the capture registers from edge F + 9 + w,
 as it took it from the feeder output register before. The write backs of
-the accumulator reaches its RAM one edge earlier than in the released RTL,
-with the same data; the update engine's factor write reaches its RAM at the
-same edge as in the released RTL, one edge before the next element's
-factor read. A host write is committed at a
+the accumulator and the factor writes of the update engine reach their
+RAMs at the same edges as in the released RTL, each from a register of its
+client. A host write is committed at a
 falling edge, so a core reset in the half period before it now cuts the
 write, which the interface description allows.
 
