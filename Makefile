@@ -634,13 +634,16 @@ ir-total:
 # The top's hold cells by the pin that each one serves, those of the tree
 # stage and those that global route adds.
 # The setup misses of the top's detailed route on its first ECO pass's
-# extraction, by endpoint and startpoint class (a listing).
+# extraction, by endpoint and startpoint class (a listing);
+# CLASSES_STAGE=5_2_groute lists those of the global route's estimate.
+CLASSES_STAGE ?= 5_3_droute
 .PHONY: setup-classes
 setup-classes:
 	@$(slice_ENV) SETTINGS='$(slice_CFG)/floorplan.cfg $(slice_CFG)/route.cfg $(slice_PLAN_CFG)' \
-	  DB=$(slice_DIR)/5_3_droute.odb SPEF=$(slice_DIR)/5_4_eco_routed OUT=$(slice_DIR)/reports/setup_classes.txt \
+	  DB=$(slice_DIR)/$(CLASSES_STAGE).odb SPEF=$(if $(filter 5_3_droute,$(CLASSES_STAGE)),$(slice_DIR)/5_4_eco_routed) \
+	  OUT=$(slice_DIR)/reports/setup_classes_$(CLASSES_STAGE).txt \
 	  $(RUN) $(slice_DIR)/logs/setup_classes.log $(OPENROAD) scripts/setup_classes.tcl
-	@sed -n '/^class summary/,$$p' $(slice_DIR)/reports/setup_classes.txt
+	@sed -n '/^class summary/,$$p' $(slice_DIR)/reports/setup_classes_$(CLASSES_STAGE).txt
 
 .PHONY: hold-cells
 hold-cells:

@@ -2,7 +2,8 @@
 # setup_classes.tcl            Setup misses of a routed level, by class
 # =============================================================================
 # Reads a routed database (DB) with the extraction of its ECO pass (SPEF, the
-# prefix before _slow.spef and _fast.spef) under the functional constraints,
+# prefix before _slow.spef and _fast.spef), or with SPEF empty a database
+# with a global route and its estimate, under the functional constraints,
 # scan enable held at 0, and lists every endpoint short of 0 ns (one path
 # each) in OUT, then the count and worst slack of each class: the endpoint
 # register's output net against the startpoint register's, bit indices cut.
@@ -10,8 +11,14 @@
 
 source [file dirname [info script]]/../flow/common.tcl
 load_stage $::env(DB)
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)_$corner.spef
+if {$::env(SPEF) ne ""} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(SPEF)_$corner.spef
+    }
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    error "setup_classes: no SPEF given and the database holds no global route"
 }
 set_case_analysis 0 [get_ports scan_en]
 
