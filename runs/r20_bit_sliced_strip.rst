@@ -460,7 +460,17 @@ the pin registers' load enables (about 900 selects) are gone.
   utilization target with the smaller logic: 5,703.36 x 1,026.06 um
   (5,851,990 um2), placed at 50.4% (324,433 um2 in 643,474 um2) with R69's
   tile views. The channels took the width where R70's were emptiest
-  (channel 1 at 0.47 placed).
+  (channel 1 at 0.47 placed). R71 ran from commit 88430fb with the
+  settings that commit 92ac2e3 gives. Its tree stage put in 116 hold cells
+  and read setup -0.72 ns (TNS -2.15), and its global route had no
+  overflow and read -1.28 ns (TNS -28.2) and hold -0.29 ns. By class
+  (``make PLAN=strip CLASSES_STAGE=5_2_groute setup-classes``, scan enable
+  held at 0) it had 47 misses: the accumulator's add into the error RAMs'
+  pin registers (44, -0.23 ns) and the host's RAM select into
+  ``err_ram0``'s strobes (3, -0.70 ns), whose path has an ``sg13g2_nor2_1``
+  driving 130 fF. R70's global route by class had 42 misses, all on the
+  accumulator's add (-0.69 ns). R71 was stopped after its global route for
+  R72, which registers the accumulator's write back.
 
 .. table:: Budgets of R70 and R71 (``make PLAN=strip cutline``)
    :widths: auto
@@ -478,8 +488,8 @@ the pin registers' load enables (about 900 selects) are gone.
    ======================  ============  ============
 
 Both miss the budget's gate on channel 2 and its cuts, as R67 did (0.82
-and 1.07), and R71 went on to the tree stage and the global route to see
-how it misses, as R62 to R67 had.
+and 1.07), and both went on to the tree stage and the global route to see
+how they miss, as R62 to R67 had.
 
 R65: the fourth ECO stage's hold repair on R54
 ==============================================
