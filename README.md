@@ -24,7 +24,7 @@ tiles with their 10 um channels, under the supply grid.
 | Release | Commit | Run | Verdicts |
 | --- | --- | --- | --- |
 | 1.0 | 577edd0 (first marked at 355b005) | R54 | `vrx_tile` SIGNOFF PASS 28; `vrx_slice` SIGNOFF OPEN on its die-area goal alone; own checks pass but the top's utilization |
-| 1.1 | in progress | R55 to R67 | not released: no candidate of the bit-sliced strip passes its budget yet |
+| 1.1 | in progress | R55 to R72 | not released: the strip tile signs off (R69); no top candidate passes its budget or is signed off yet |
 
 The head still builds release 1.0 by default: `make signoff` without a
 `PLAN` gives release 1.0's floorplan and RTL. Release 1.1's work is the
@@ -60,78 +60,66 @@ antenna deck, the strip plan's options).
 
 ## Revision 1.1
 
-The second plan puts the top on the die-area goal's outline of 5,733.60 x
-1,026.06 um and slices the RAM strip by bit (specification, section 16,
-`make PLAN=strip`). It builds from the committed files: its settings in
+The second plan puts the top on an outline within the die-area goal and
+slices the RAM strip by bit (specification, section 16, `make PLAN=strip`).
+It builds from the committed files: its settings in
 flow/vrx_tile/strip.cfg and flow/vrx_slice/strip.cfg, its RTL changes in
 flow/vrx_slice/strip_rtl.patch, which make applies to copies of rtl/.
-Its figures come from runs R55 to R67 (runs/r20_bit_sliced_strip.rst,
+Its figures come from runs R55 to R72 (runs/r20_bit_sliced_strip.rst,
 commits in runs/README.rst).
 
 Done and measured:
 
-- The tile's pins follow the coefficient RAMs' bit windows
-  (views/vrx_tile_strip.pins). Its global route passes at three tracks a
-  pin; its sign-off (R55, four ECO passes, the last ending with a hold
-  repair) fails on setup only: -0.254 ns on 6 endpoints behind one
-  `a22oi_1` on a 112 fF net. It is not signed off.
+- **The strip tile is signed off** (AR-1): SIGNOFF PASS with 27 checks in
+  R69 (flow of commit 88430fb, `signoff run --record`), setup +0.053 ns,
+  hold +0.018 ns, die area 470,880 um2, its pins in the coefficient RAMs'
+  bit windows three tracks apart (views/vrx_tile_strip.pins). The ECO
+  stage now buffers weak drivers on the setup misses (R55's `a22oi_1` on
+  112 fF at 1.46 ns of slew). runs/signoff.csv holds these figures for
+  `vrx_tile`; release 1.0's tile figures stay in the file at 577edd0, so a
+  plain `make signoff` at the head fails the tile's record check.
 - Each RAM bit's capture and pin registers, with their selects, stand in
   the bit's window, fixed by the floorplan stage for the global placer.
-  On the goal's outline the top places at 51.8 to 51.9% (R56 to R58,
-  R60). The trial global route at placement gives 0 and 3 congested gcells
-  (R56, R57), against 810 for R37.
-- The patch's RTL launches every RAM pin register on the falling edge, lets
-  the capture registers drive the first tile and gives the coefficient
-  RAMs host registers of their own. The locked top bench passes on it (16
-  of 16, band 1,536 cycles, latency 47), as do design, coverage and
-  mutants (`make strip-bench` for design and bench). The tree stages of
-  R62, R63, R64 and R66 added 27 to 182 hold cells, at most one of them at a RAM
-  input, where R54's added 1,898, 1,894 of them at RAM inputs.
+- The plan's RTL launches every RAM pin register on the falling edge, lets
+  the capture registers drive the first tile, gives the coefficient RAMs
+  host registers of their own, and (since commits 6e5035e and 0b63924)
+  sends the update engine's coefficient requests and the accumulator's
+  write backs through registers, with the pin registers loading every
+  falling edge without a hold on the request. R67's extraction had 444
+  setup misses, all on half-period paths into the pin registers (worst
+  -4.84 ns, from the update engine); after the change the tree stage of
+  R72 had none. The locked top bench passes on the patch (16 of 16, band
+  1,536 cycles, latency 47), as do design, coverage and mutants.
+- Without the pin registers' load enables the top's logic lost about
+  21,000 um2 (223,857 um2 at synthesis in R70 against 245,058 in R67), so
+  the outline is 30.24 um narrower: 5,703.36 x 1,026.06 um (5,851,990
+  um2), placed at 51.1% in R72 (own utilization check passes at 52 +- 2).
 - The cut-line budget counts every bit window and each channel's density
   with the tree and hold cells estimated (`make cutline`, gate 0.8 of
   every cut and 70% of every channel).
 
 Open:
 
-- No candidate passes the budget's gate. The fullest channel reaches 0.75
-  to 1.02 with the estimates, and the worst channel cut 1.07 to 2.52, low
-  in channel 0 on the host's path. Only R67 was routed in detail, and no
-  candidate was signed off.
-- With the coefficient RAMs' host registers in channel 0 (R62, R63), the
-  global route after the tree had 1,211 and 1,478 congested gcells, over
-  `cof_ram0`'s south edge and in the south channel under `cof_ram1`, where
-  the budget's worst cut lies. With them in the west strip, it had 32 at a
-  30 um strip (R64) and 79 at 34 um (R66), but both global-route stages
-  stopped when the antenna repair's diodes found no legal site for a cell
-  at the full west end (DPL-0036 on 8 cells and then on 1). With the write
-  data and mask in the 34 um west strip and the read-back in channel 0 (R67,
-  the plan as committed), the flow's global route after the tree ended
-  without overflow and with no antenna violation, and the detailed route
-  ended after 17 passes with 0 violations and 54 antenna nets: the first
-  routed top on the goal's outline (5,883,018 um2). Its estimate after the
-  global route, before any ECO pass, is setup -2.54 ns and hold -0.41 ns.
-  R67 still misses the budget's gate on channel 2 (0.82) and on the channel
-  cuts (1.07), and its ECO passes and sign-off were not run.
-- After the tree, channels 1 and 2 are 85 to 87% full (R62 to R66), above
-  the budget's estimates at placement by 0.02 to 0.07. The goal's outline
-  leaves the channels too few rows for the RAM strip's cells, so the next
-  step is fewer cells in them, not only fewer hold cells.
-- The falling-edge trees: in R62 the root of one inverted column tree
-  drove 32 loads against 8, and their insertion reached 4.43 ns, because
-  each column's inverter hung below the column's padded tap. Since R63 the
-  trunk pads each inverter on its own (insertion 3.51 to 3.58 ns against a
-  target of 3.55 ns); the root fanout remains for the fourth ECO stage.
-- The tile with the new pin order is not signed off (above). The floorplan
-  check of its scan database (`make PLAN=strip check-floorplan`) also fails
-  on one item: global placement left three flops 0.84 um past the core's
-  east edge, beside the east error-slot pins. The place stage legalises
-  them, and sign-off's placement check of R55 passes.
+- No candidate passes the budget's gate. R72 misses it on channel 2: 0.80
+  of its rows with the tree estimated, and its cuts at 1.04 to 1.10, as
+  R67 (0.82 and 1.07) did, whose global and detailed routes were clean.
+- R72 (the plan at commit 6ff8629): its tree stage read setup 0.00 ns and
+  hold +0.04 ns with 163 hold cells, and its global route had no overflow
+  and read setup -0.48 ns and hold -0.77 ns, the hold misses at the
+  coefficient RAMs' host write data and mask registers in the west strip,
+  which the register file's gated clock (`access_clk`) takes from the copy
+  registers on `core_clk`. The detour listing found 159 nets before its
+  detailed route. FIGURES_R72
+- The falling-edge trees' root fanout over 8 is left to the fourth ECO
+  stage; their skew and the flat timing of a strip top were not measured.
+- The floorplan check of the strip tile's scan database (`make PLAN=strip
+  check-floorplan`) fails on one item: global placement left three flops
+  0.84 um past the core's east edge. The place stage legalises them, and
+  sign-off's placement check passes.
 - One mutant of the patch's RTL survives the locked bench: the copy of
   `MEM_WDATA1` that never loads (survivor 109). The bench writes that word
   of a coefficient RAM only in stream mode, which takes the register write
   data directly. The bench is locked, so the miss stands.
-- The skew of the falling-edge column trees and the flat timing of a strip
-  top were not measured.
 
 ## Open items of release 1.0
 
