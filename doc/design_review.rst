@@ -326,9 +326,10 @@ Case   Failing case                                                Severity  Fix
 =====  ==========================================================  ========  ===================================================  ====================================================
 AR-1   At R37's RAM height ``A_DOUT[i]`` lies at 230.7 + 11.24i    high      The tile's pins by the RAMs' bit windows:            The top's floorplan fails when a first-tile
        um, while the first tile's ``cof_in_data[k]`` pins lie at             ``cof_in_data[64r + i]`` in ``A_DOUT[i]``'s window,  coefficient pin leaves its window (R56 to R61
-       356.2 + 1.26k um, so all 256 coefficient nets jog north-              the samples and error slots below the RAMs and in    passed it); the tile with the new order is not
-       south (a cut in channel 3 at 0.94)                                    the gap, three tracks apart (section 16.2)           signed off: R55, setup -0.254 ns on 6 endpoints.
-                                                                                                                                  Open
+       356.2 + 1.26k um, so all 256 coefficient nets jog north-              the samples and error slots below the RAMs and in    passed it); the tile with the new order signs off
+       south (a cut in channel 3 at 0.94)                                    the gap, three tracks apart (section 16.2)           in R69 (SIGNOFF PASS 27, setup +0.053 ns, its
+                                                                                                                                  record renewed), after R55 missed setup by 0.254
+                                                                                                                                  ns behind a weak driver. Closed
 AR-2   The host's bit-sliced data, mask and read-back registers    high      The coefficient RAMs' host registers apart from the  R60 and R62 with them in channel 0: its cut 1.42
        do not fit the 20 um west strip, and the small RAMs' 144              small RAMs', with a copy of the staging words        to 1.76, 1,211 congested gcells after the tree.
        host nets would climb it                                              (strip_rtl.patch); write data and mask bit-sliced    R64 and R66 with all in the west strip: the stage
