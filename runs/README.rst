@@ -162,6 +162,9 @@ record of each run that decided something follows the table.
    R71  88430fb       vrx_slice   placement     n/a        n/a      n/a       n/a          n/a        324,433 um2  Strip I, 30 um narrower; 50.4%; R69's tile
    R71  88430fb       vrx_slice   clock tree    -0.72      -2.15    +0.04     n/a          n/a        n/a          116 hold cells
    R71  88430fb       vrx_slice   global route  -1.28      -28.20   -0.29     0            n/a        n/a          Host select to err_ram0 strobes; stopped
+   R72  0b63924       vrx_slice   placement     n/a        n/a      n/a       n/a          n/a        328,960 um2  Strip J, registered write backs; 51.1%
+   R72  0b63924       vrx_slice   clock tree    0.00       0.00     +0.04     n/a          n/a        n/a          163 hold cells
+   R72  6ff8629       vrx_slice   global route  -0.48      -3.88    -0.77     0            n/a        n/a          No setup miss with scan_en held
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records

@@ -491,6 +491,54 @@ Both miss the budget's gate on channel 2 and its cuts, as R67 did (0.82
 and 1.07), and both went on to the tree stage and the global route to see
 how they miss, as R62 to R67 had.
 
+R72: the registered write backs, routed on the narrower outline
+===============================================================
+
+R72 (candidate J) is R71 with the accumulator's write back registered too
+(commit 0b63924, specification section 16.4), built in a fresh clone from
+its synthesis with R69's tile (``make PLAN=strip NUM_CORES=4 slice-groute``,
+then ``NUM_CORES=12 slice-gds``), from the flow of commit 6ff8629. Its
+budget:
+
+.. table:: R72's budget (``make PLAN=strip cutline``), densities placed / estimated
+   :widths: auto
+
+   ======================  ==================================
+   Figure                  R72 (J)
+   ======================  ==================================
+   Placed utilization      51.1% (328,960 um2 in 643,474 um2)
+   Cuts over 0.8           channel 2 at 0.98 to 1.10, channel 0
+                           at 0.97 and channel 1 at 0.86 (both
+                           at y = 270 um), channel 3 at 0.82
+                           and 0.84
+   Channel 0 density       0.64 / 0.71
+   Channel 1 density       0.48 / 0.52
+   Channel 2 density       0.72 / 0.80
+   Channel 3 density       0.56 / 0.63
+   South channel density   0.60 / 0.66
+   ======================  ==================================
+
+It misses the gate on channel 2 and on the cuts, as R67, R70 and R71 did,
+and went on to see how it misses. The tree stage put in 163 hold cells and
+read setup 0.00 ns (no endpoint short) and hold +0.04 ns. The global route
+after it had no overflow and read setup -0.48 ns (TNS -3.88) and hold
+-0.77 ns. With scan enable held at 0 it had no setup miss at all (``make
+PLAN=strip CLASSES_STAGE=5_2_groute setup-classes``). The hold misses lie
+at the coefficient RAMs' host write data and mask registers in the west
+strip (``host_mask[51]``, ``host_data[51]``), which the register file's
+gated clock ``access_clk`` loads from copy registers on ``core_clk``: the
+gated tree's leaves there arrive late. The west strip was 0.88 full after
+the tree. The detour listing before the detailed route found 159 nets (138
+signal, 21 clock) against R67's 54, the worst ``net9737`` with 7,258 um of
+guides on a half-perimeter of 2,104 um, and among the clock nets the
+trunk's ``clk_trunk_root`` (2,650 um on 866 um) and ``clk_west1``.
+
+.. code-block:: text
+
+   FAIL  159 nets detour (138 signal, 21 clock), worst net9737: 7257.6 um of guides on a half-perimeter of 2103.5 um
+
+DROUTE_R72
+
 R65: the fourth ECO stage's hold repair on R54
 ==============================================
 
