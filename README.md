@@ -41,9 +41,14 @@ It changes only that stage's script and settings and documents, so every
 stage of R54 was made from the flow files of commit 2c28679. R54 gave the
 same netlists, DEF files and sign-off figures as R53, which reached them in
 steps in one folder. The head's released plan differs from commit 2c28679
-in the fourth ECO stage's hold repair (R65), which was not signed off, and
-in reports and checks that change no cell (the detour listing, the strict
-antenna deck, the strip plan's options).
+in the fourth ECO stage's hold repair (R65) and in the top's ECO passes,
+which now buffer a weak driver of over 0.8 ns of slew on a setup miss
+(flow/vrx_slice/eco.cfg), neither of them signed off on the released
+plan, and in reports and checks that change no cell (the detour listing,
+the strict antenna deck, the strip plan's options). runs/signoff.csv now
+holds the strip tile's figures for `vrx_tile` (R69), so at the head the
+released plan's tile fails sign-off's record check; the file at 577edd0
+holds release 1.0's.
 
 - **`vrx_tile` is signed off**: SIGNOFF PASS with all 28 checks in R54 (and
   in R53). Setup +0.092 ns, hold +0.018 ns, with 652 link diodes and
