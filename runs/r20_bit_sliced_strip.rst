@@ -537,6 +537,11 @@ trunk's ``clk_trunk_root`` (2,650 um on 866 um) and ``clk_west1``.
 
    FAIL  159 nets detour (138 signal, 21 clock), worst net9737: 7257.6 um of guides on a half-perimeter of 2103.5 um
 
+.. figure:: img/r72_tree.png
+   :width: 100%
+
+   R72 after the tree, under the supply grid: the outline of 5,703.36 um.
+
 DROUTE_R72
 
 R65: the fourth ECO stage's hold repair on R54
