@@ -165,6 +165,7 @@ record of each run that decided something follows the table.
    R72  0b63924       vrx_slice   placement     n/a        n/a      n/a       n/a          n/a        328,960 um2  Strip J, registered write backs; 51.1%
    R72  0b63924       vrx_slice   clock tree    0.00       0.00     +0.04     n/a          n/a        n/a          163 hold cells
    R72  6ff8629       vrx_slice   global route  -0.48      -3.88    -0.77     0            n/a        n/a          No setup miss with scan_en held
+   R72  6ff8629       vrx_slice   detail route  n/a        n/a      n/a       n/a          0          n/a          1 h 26 min at 12 threads; 71 antenna nets
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records

@@ -542,7 +542,53 @@ trunk's ``clk_trunk_root`` (2,650 um on 866 um) and ``clk_west1``.
 
    R72 after the tree, under the supply grid: the outline of 5,703.36 um.
 
-DROUTE_R72
+R72's detailed route (``make PLAN=strip NUM_CORES=12 slice-gds``) ended
+with 0 violations after 1 h 26 min at 12 threads, against R67's 44 minutes:
+16,283 violations after the first pass, 708 after the thirteenth. It has
+3,792,481 um of wire and 160,785 vias, and 71 antenna nets for the ECO
+passes (R67: 3,466,382 um, 54 nets).
+
+.. figure:: img/r72_routed.png
+   :width: 100%
+
+   R72 after its detailed route.
+
+Its first ECO pass read on the extraction, with the test inputs free, and
+then after its repair, with them held:
+
+.. code-block:: text
+
+   eco: extracted, setup: worst -4.3821 ns, 448 endpoints short
+   eco: extracted, hold: worst -1.1530 ns, 494 endpoints short
+   eco: after repair, setup: worst -0.1503 ns, 13 endpoints short
+   eco: after repair, hold: worst 0.0804 ns, 0 endpoints short
+
+By class on the same extraction with scan enable held at 0 (``make
+PLAN=strip setup-classes``), 28 endpoints were short:
+
+.. table:: R72's functional setup misses on the extraction of its detailed route
+   :widths: auto
+
+   ===================================================  =========  ==========
+   Endpoint <- startpoint                               Endpoints  Worst (ns)
+   ===================================================  =========  ==========
+   ``cof_pin_mask`` <- the host's mask register         10         -1.971
+   ``bits_pin_mask`` <- the host's mask register        3          -1.421
+   ``u_update.biased_q`` <- ``err_capture``             5          -1.119
+   ``u_host.ack_rdata`` <- ``u_host.reg_addr``          1          -0.962
+   ``err_pin_mask`` <- the host's mask register         3          -0.749
+   ``cof_pin_data`` <- the host's data register         3          -0.441
+   ``err_ram1`` strobes <- ``u_update.element``         2          -0.259
+   ``err_pin_data`` <- ``u_accum...stage_valid``        1          -0.020
+   ===================================================  =========  ==========
+
+The worst misses are the half-period paths from the host's write data and
+mask registers in the west strip, launched by ``access_clk``, to pin
+registers up to 2,700 um east. In the register file these registers load
+at the start of an access and the request follows, but no exception says
+so, and none is taken without a proof (section 16.4).
+
+ECO_R72
 
 R65: the fourth ECO stage's hold repair on R54
 ==============================================
