@@ -584,9 +584,12 @@ PLAN=strip setup-classes``), 28 endpoints were short:
 
 The worst misses are the half-period paths from the host's write data and
 mask registers in the west strip, launched by ``access_clk``, to pin
-registers up to 2,700 um east. In the register file these registers load
-at the start of an access and the request follows, but no exception says
-so, and none is taken without a proof (section 16.4).
+registers up to 2,700 um east. These registers load at the start of an
+access, on the same edge as the register file's ``host_req``, and the
+request reaches the arbiters a cycle later through ``host_requested`` in
+vrx_slice.sv, so the pin registers take them one and a half cycles after
+they load. No exception says so, since a multicycle path needs a proof or
+a bench assertion and the locked bench has none.
 
 ECO_R72
 
