@@ -350,10 +350,12 @@ route and read on its extraction:
 
 The pass was stopped in its detailed route, since no pass could mend
 4.37 ns. An own timing of the detailed route on that extraction (``make
-PLAN=strip setup-classes``, scripts/setup_classes.tcl: scan enable held at
-0, one path an endpoint) found 444 endpoints short, every
-one on a half-period path into a falling-edge pin register. The table
-groups them by the register's output net and the startpoint's.
+PLAN=strip setup-classes``, scripts/setup_classes.tcl: functional
+constraints with propagated clocks, one path an endpoint) found 968
+endpoints short, against the pass's 976, every one on a half-period path
+into a falling-edge pin register. The table groups them by the register's
+output net and the startpoint's, the update engine's control registers and
+the accumulator's stages each as one.
 
 .. table:: R67's setup misses on the extraction, by class
    :widths: auto
@@ -361,18 +363,21 @@ groups them by the register's output net and the startpoint's.
    =================================================  =========  ==========
    Endpoint <- startpoint                             Endpoints  Worst (ns)
    =================================================  =========  ==========
-   ``cof_pin_data`` <- ``u_update.factor_offset``     114        -4.595
-   ``cof_address`` <- ``u_update.burst``              11         -2.773
-   ``cof_pin_data`` <- ``u_update.burst``             14         -2.484
-   ``cof_pin_mask`` <- ``u_update.burst``             64         -2.426
-   ``cof_ram3`` strobes <- ``burst``                  3          -1.925
-   ``cof_address``, mask <- ``factor_offset``         75         -1.359
-   ``cof_ram2`` strobes <- ``factor_offset``          3          -0.972
-   ``err_ram*`` pins <- the accumulator's write       107        -0.708
-   ``cof_address`` <- ``feed_request``                12         -0.441
-   ``cof_pin_data``, mask <- ``host_ram``             28         -0.439
-   ``err_pin_data`` <- the accumulator, the capture   13         -0.170
+   ``cof_pin_data`` <- the update engine              128        -4.842
+   ``cof_address`` <- the update engine               22         -3.442
+   ``cof_pin_mask`` <- the update engine              127        -3.114
+   ``cof_ram2``, ``cof_ram3`` strobes <- the update   6          -2.600
+   ``cof_pin_data`` <- ``host_ram``                   127        -2.013
+   ``cof_pin_mask`` <- ``host_ram``                   126        -1.726
+   ``err_ram*`` pins <- the accumulator               120        -1.619
+   ``err_ram*`` pins <- ``host_ram``                  201        -1.353
+   ``cof_address`` <- ``feed_request``                12         -1.291
+   other classes (host registers, bit-loading RAM)    99         -1.496
    =================================================  =========  ==========
+
+A first listing of this kind was made with ideal clocks (444 endpoints,
+worst -4.595 ns); the script now propagates the clocks as the ECO stage
+does, and every table below is from it.
 
 The update engine stands in the south channel. Its factor write ran from
 its control registers there, through the select of the factor's field in
@@ -464,12 +469,12 @@ the pin registers' load enables (about 900 selects) are gone.
   settings that commit 92ac2e3 gives. Its tree stage put in 116 hold cells
   and read setup -0.72 ns (TNS -2.15), and its global route had no
   overflow and read -1.28 ns (TNS -28.2) and hold -0.29 ns. By class
-  (``make PLAN=strip CLASSES_STAGE=5_2_groute setup-classes``, scan enable
-  held at 0) it had 47 misses: the accumulator's add into the error RAMs'
-  pin registers (44, -0.23 ns) and the host's RAM select into
-  ``err_ram0``'s strobes (3, -0.70 ns), whose path has an ``sg13g2_nor2_1``
-  driving 130 fF. R70's global route by class had 42 misses, all on the
-  accumulator's add (-0.69 ns). R71 was stopped after its global route for
+  (``make PLAN=strip CLASSES_STAGE=5_2_groute setup-classes``) it had 65
+  misses: the host's RAM select into the small RAMs' strobes (-1.28 ns on
+  ``err_ram0``, a path with an ``sg13g2_nor2_1`` driving 130 fF) and the
+  accumulator's add into the error RAMs' pin registers (48, -0.57 ns).
+  R70's global route had 61 misses, 59 of them on the accumulator's add
+  (-0.91 ns). R71 was stopped after its global route for
   R72, which registers the accumulator's write back.
 
 .. table:: Budgets of R70 and R71 (``make PLAN=strip cutline``)
@@ -522,8 +527,11 @@ It misses the gate on channel 2 and on the cuts, as R67, R70 and R71 did,
 and went on to see how it misses. The tree stage put in 163 hold cells and
 read setup 0.00 ns (no endpoint short) and hold +0.04 ns. The global route
 after it had no overflow and read setup -0.48 ns (TNS -3.88) and hold
--0.77 ns. With scan enable held at 0 it had no setup miss at all (``make
-PLAN=strip CLASSES_STAGE=5_2_groute setup-classes``). The hold misses lie
+-0.77 ns. By class it had 18 setup misses (``make PLAN=strip
+CLASSES_STAGE=5_2_groute setup-classes``): the core reset's budget to the
+tiles' diodes (-0.49 ns), the host's write mask and data into the
+coefficient RAMs' pin registers (12, -0.37 ns) and one RAM strobe from the
+host's RAM select. The hold misses lie
 at the coefficient RAMs' host write data and mask registers in the west
 strip (``host_mask[51]``, ``host_data[51]``), which the register file's
 gated clock ``access_clk`` loads from copy registers on ``core_clk``: the
@@ -563,28 +571,33 @@ then after its repair, with them held:
    eco: after repair, setup: worst -0.1503 ns, 13 endpoints short
    eco: after repair, hold: worst 0.0804 ns, 0 endpoints short
 
-By class on the same extraction with scan enable held at 0 (``make
-PLAN=strip setup-classes``), 28 endpoints were short:
+By class on the same extraction (``make PLAN=strip setup-classes``), 440
+endpoints were short:
 
-.. table:: R72's functional setup misses on the extraction of its detailed route
+.. table:: R72's setup misses on the extraction of its detailed route
    :widths: auto
 
    ===================================================  =========  ==========
    Endpoint <- startpoint                               Endpoints  Worst (ns)
    ===================================================  =========  ==========
-   ``cof_pin_mask`` <- the host's mask register         10         -1.971
-   ``bits_pin_mask`` <- the host's mask register        3          -1.421
-   ``u_update.biased_q`` <- ``err_capture``             5          -1.119
-   ``u_host.ack_rdata`` <- ``u_host.reg_addr``          1          -0.962
-   ``err_pin_mask`` <- the host's mask register         3          -0.749
-   ``cof_pin_data`` <- the host's data register         3          -0.441
-   ``err_ram1`` strobes <- ``u_update.element``         2          -0.259
-   ``err_pin_data`` <- ``u_accum...stage_valid``        1          -0.020
+   ``cof_pin_mask`` <- the host's mask register         108        -4.382
+   ``err_pin_mask`` <- the host's mask register         42         -3.233
+   ``bits_pin_mask`` <- the host's mask register        12         -3.103
+   ``cof_pin_data`` <- the host's data register         67         -2.834
+   reset budgets <- ``core_rst_n`` (tiles, links)       20         -2.220
+   ``err_pin_data``, ``bits_pin_data`` <- host data     45         -1.898
+   RAM strobes <- the host's RAM select and write       23         -1.807
+   ``cof_address`` <- the host's address register       22         -1.745
+   ``u_update.biased_q`` <- ``u_update.element``        4          -1.483
+   other classes                                        97         -1.253
    ===================================================  =========  ==========
 
 The worst misses are the half-period paths from the host's write data and
 mask registers in the west strip, launched by ``access_clk``, to pin
-registers up to 2,700 um east. These registers load at the start of an
+registers up to 2,700 um east. At the global route they read -0.37 ns; the
+first ECO pass moved 31 clock leaves, 17 of them of ``access_clk``, by 207
+to 904 um to their registers, so the routed tree of that gated clock
+launched them late. These registers load at the start of an
 access, on the same edge as the register file's ``host_req``, and the
 request reaches the arbiters a cycle later through ``host_requested`` in
 vrx_slice.sv, so the pin registers take them one and a half cycles after

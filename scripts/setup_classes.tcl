@@ -3,7 +3,8 @@
 # =============================================================================
 # Reads a routed database (DB) with the extraction of its ECO pass (SPEF, the
 # prefix before _slow.spef and _fast.spef), or with SPEF empty a database
-# with a global route and its estimate, under the functional constraints,
+# with a global route and its estimate, under the functional constraints
+# with propagated clocks,
 # scan enable held at 0, and lists every endpoint short of 0 ns (one path
 # each) in OUT, then the count and worst slack of each class: the endpoint
 # register's output net against the startpoint register's, bit indices cut.
@@ -11,6 +12,10 @@
 
 source [file dirname [info script]]/../flow/common.tcl
 load_stage $::env(DB)
+# The constraints propagate the clocks only once the tree is built, as in the
+# ECO stage.
+set ::clock_tree_built 1
+read_constraints
 if {$::env(SPEF) ne ""} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(SPEF)_$corner.spef
