@@ -340,7 +340,7 @@ AR-3   A later clock branch for the pin registers keeps hold only  medium    The
        with a delay cell on every RAM input, and uses the whole              (section 16.5); the falling-edge flops end each      stage of R62 (63 hold cells, one at a RAM input,
        skew limit                                                            core chain's west segment, before its lockup latch   against 1,894 at RAM inputs in R54); the top bench
                                                                                                                                   on the patch (16 of 16); the scan stitching of R59
-                                                                                                                                  and R62. R67's extraction: 444 setup misses, all
+                                                                                                                                  and R62. R67's extraction: 968 setup misses, all
                                                                                                                                   half-period paths into the pin registers (worst
                                                                                                                                   -4.84 ns from the update engine), fixed in the RTL
                                                                                                                                   at 6e5035e. Open: timing of that fix after

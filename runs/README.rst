@@ -152,19 +152,19 @@ record of each run that decided something follows the table.
    R67  3851585       vrx_slice   clock tree    -2.02      -146.7   +0.05     n/a          n/a        n/a          161 hold cells, none at a RAM input
    R67  3851585       vrx_slice   global route  -2.54      -320.2   -0.41     0            n/a        n/a          No overflow; 0 antenna violations
    R67  cc0f960       vrx_slice   detail route  n/a        n/a      n/a       n/a          0          n/a          17 passes, 44 min at 12 threads; 54 antenna nets
-   R67  cf68a60       vrx_slice   ECO           -4.370     n/a      +0.081    n/a          n/a        n/a          First pass; 444 half-period misses; stopped
+   R67  cf68a60       vrx_slice   ECO           -4.370     n/a      +0.081    n/a          n/a        n/a          First pass; 968 half-period misses; stopped
    R68  6e5035e       vrx_tile    sign-off      -0.025     n/a      +0.018    0            0          301,890 um2  Weak drivers buffered; FAIL 26 (slack, record)
    R69  88430fb       vrx_tile    sign-off      +0.053     n/a      +0.018    0            0          302,120 um2  PASS 27 with the record renewed
    R70  6e5035e       vrx_slice   synthesis     n/a        n/a      n/a       n/a          n/a        223,857 um2  Registered update requests; 11,607 cells
    R70  6e5035e       vrx_slice   placement     n/a        n/a      n/a       n/a          n/a        323,649 um2  R67's outline; 48.0%, ch 2 at 0.84
    R70  6e5035e       vrx_slice   clock tree    -0.39      -7.38    +0.05     n/a          n/a        n/a          120 hold cells; R68's tile views
-   R70  6e5035e       vrx_slice   global route  -0.91      -33.22   -0.15     0            n/a        n/a          42 misses, all from the accumulator
+   R70  6e5035e       vrx_slice   global route  -0.91      -33.22   -0.15     0            n/a        n/a          61 misses, 59 on the accumulator's add
    R71  88430fb       vrx_slice   placement     n/a        n/a      n/a       n/a          n/a        324,433 um2  Strip I, 30 um narrower; 50.4%; R69's tile
    R71  88430fb       vrx_slice   clock tree    -0.72      -2.15    +0.04     n/a          n/a        n/a          116 hold cells
    R71  88430fb       vrx_slice   global route  -1.28      -28.20   -0.29     0            n/a        n/a          Host select to err_ram0 strobes; stopped
    R72  0b63924       vrx_slice   placement     n/a        n/a      n/a       n/a          n/a        328,960 um2  Strip J, registered write backs; 51.1%
    R72  0b63924       vrx_slice   clock tree    0.00       0.00     +0.04     n/a          n/a        n/a          163 hold cells
-   R72  6ff8629       vrx_slice   global route  -0.48      -3.88    -0.77     0            n/a        n/a          No setup miss with scan_en held
+   R72  6ff8629       vrx_slice   global route  -0.48      -3.88    -0.77     0            n/a        n/a          18 misses; host mask, reset budgets
    R72  6ff8629       vrx_slice   detail route  n/a        n/a      n/a       n/a          0          n/a          1 h 26 min at 12 threads; 71 antenna nets
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 

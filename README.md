@@ -90,7 +90,7 @@ Done and measured:
   host registers of their own, and (since commits 6e5035e and 0b63924)
   sends the update engine's coefficient requests and the accumulator's
   write backs through registers, with the pin registers loading every
-  falling edge without a hold on the request. R67's extraction had 444
+  falling edge without a hold on the request. R67's extraction had 968
   setup misses, all on half-period paths into the pin registers (worst
   -4.84 ns, from the update engine); after the change the tree stage of
   R72 had none. The locked top bench passes on the patch (16 of 16, band
