@@ -166,6 +166,7 @@ record of each run that decided something follows the table.
    R72  0b63924       vrx_slice   clock tree    0.00       0.00     +0.04     n/a          n/a        n/a          163 hold cells
    R72  6ff8629       vrx_slice   global route  -0.48      -3.88    -0.77     0            n/a        n/a          18 misses; host mask, reset budgets
    R72  6ff8629       vrx_slice   detail route  n/a        n/a      n/a       n/a          0          n/a          1 h 26 min at 12 threads; 71 antenna nets
+   R72  6ff8629       vrx_slice   ECO           -0.150     n/a      +0.080    n/a          15,768     n/a          Estimate after repair; 1,075 hold cells; route not ended
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
@@ -190,4 +191,4 @@ Records
 - r17_fifth_pass.rst: the fifth full pass (R43), the run of release 1.0, to its sign-off
 - r18_sixth_pass.rst: a third ECO pass (R44), and the one-row-pad grid over the turned RAMs with long nets split in the ECO stage (R45)
 - r19_clean_build.rst: clean builds (R49 to R52, R54), the stage for limit misses after the ECO passes, the tile's link diodes with its ECO pass, the top's sign-off with the stage's margin (R53), and the strict antenna deck on R54 with the RAM-tie trials
-- r20_bit_sliced_strip.rst: the bit-sliced RAM strip on the goal's outline: the tile with its pins by bit windows (R55) and seven top candidates judged by the cut-line budget and the trial route, seven through the tree and five through the global route (R56 to R64, R66, R67), and the fourth ECO stage's hold repair on R54 (R65)
+- r20_bit_sliced_strip.rst: the bit-sliced RAM strip on the goal's outline: the tile with its pins by bit windows (R55, R68, R69, signed off in R69) and top candidates judged by the cut-line budget and the trial route, through the tree and the global route (R56 to R64, R66, R67, R70 to R72), R67's and R72's detailed routes and first ECO passes, and the fourth ECO stage's hold repair on R54 (R65)

@@ -604,7 +604,24 @@ vrx_slice.sv, so the pin registers take them one and a half cycles after
 they load. No exception says so, since a multicycle path needs a proof or
 a bench assertion and the locked bench has none.
 
-ECO_R72
+The first ECO pass put in 1,075 hold cells for the 494 hold misses, 169
+buffers at weak drivers of over 0.8 ns of slew (``ECO_SLOW_NET_SLEW``), 89
+buffers of the limit repairs and 420 larger sizes, and moved 31 clock
+leaves, 1,752 cells in all (8.2 um on average). Its detailed route of the
+3,107 changed nets read 20,715, 17,122 and 15,768 violations after its
+first three passes, about 15 minutes each at 12 threads, against 537 nets
+for R54's first pass. That route had not ended when this record was
+written, so R72 has no ECO pass, final stage or sign-off. The dense
+channels and the hold cells' count, not the router's settings, are the
+cause to look at first: most of the hold misses come from the late
+``access_clk`` leaves, and the same leaves make the worst setup misses.
+
+Next, in that order: the host's registers launched on the falling edge of
+``access_clk``, which gives their paths to the pin registers a full cycle
+and their load from the copy registers half a period of hold, or a proof
+of the one-and-a-half-cycle path; the gated tree's leaves kept by their
+registers at the tree stage; and the global router's clock detours
+(``clk_trunk_root``, ``clk_west1``).
 
 R65: the fourth ECO stage's hold repair on R54
 ==============================================

@@ -108,13 +108,30 @@ Open:
 - No candidate passes the budget's gate. R72 misses it on channel 2: 0.80
   of its rows with the tree estimated, and its cuts at 1.04 to 1.10, as
   R67 (0.82 and 1.07) did, whose global and detailed routes were clean.
-- R72 (the plan at commit 6ff8629): its tree stage read setup 0.00 ns and
-  hold +0.04 ns with 163 hold cells, and its global route had no overflow
-  and read setup -0.48 ns and hold -0.77 ns, the hold misses at the
-  coefficient RAMs' host write data and mask registers in the west strip,
-  which the register file's gated clock (`access_clk`) takes from the copy
-  registers on `core_clk`. The detour listing found 159 nets before its
-  detailed route. FIGURES_R72
+- R72 (the plan at commit 6ff8629) is routed in detail but not signed
+  off. Its tree stage read setup 0.00 ns and hold +0.04 ns with 163 hold
+  cells; its global route had no overflow and read setup -0.48 ns (18
+  endpoints: the core reset's budgets to the tiles and the host's write
+  mask into the pin registers) and hold -0.77 ns, at the coefficient RAMs'
+  host write data and mask registers in the west strip, which the register
+  file's gated clock (`access_clk`) loads from copy registers on
+  `core_clk`. The detour listing found 159 nets (21 of them clock nets)
+  before its detailed route, which ended with 0 violations after 1 h 26
+  min at 12 threads. On its extraction 440 endpoints missed setup (worst
+  -4.38 ns) and 494 hold (worst -1.15 ns). The setup misses are mostly
+  the half-period paths from the host's write data and mask registers to
+  pin registers up to 2,700 um east, launched late by `access_clk`, whose
+  routed leaves stood 207 to 904 um from their registers. Those registers
+  load one and a half cycles before the pin registers take them, but no
+  multicycle exception is taken without a proof. The first ECO pass's
+  repair estimate was -0.150 ns of setup and +0.080 ns of hold, with 1,075
+  hold cells, 169 buffers at weak drivers and 31 clock leaves moved; its
+  detailed route of the 3,107 changed nets still had 15,768 violations
+  after three passes when this was written. Next: launch the host's
+  registers on the falling edge of `access_clk` (a full cycle to the pin
+  registers and half a period of hold from the copy registers), or prove
+  the multicycle path; keep the gated tree's leaves by their registers;
+  find the global router's clock detours.
 - The falling-edge trees' root fanout over 8 is left to the fourth ECO
   stage; their skew and the flat timing of a strip top were not measured.
 - The floorplan check of the strip tile's scan database (`make PLAN=strip
