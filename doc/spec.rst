@@ -941,7 +941,10 @@ its tree stage.
 
 No candidate has passed the gate yet. The densities after the tree exceed
 the estimates at placement by 0.02 to 0.07 (runs R62 and R63), because the
-tree stage's setup repair also sizes and buffers. The plan as committed
-(run R67) misses the gate on channel 2 and on the channel cuts, while its
-global route after the tree ends without overflow and its detailed route
-without a violation.
+tree stage's setup repair also sizes and buffers. R67 missed the gate on
+channel 2 and on the channel cuts, while its global route after the tree
+ended without overflow and its detailed route without a violation. The
+plan as committed (run R72, 5,703.36 x 1,026.06 um) misses it the same
+way (channel 2 at 0.80 with the tree estimated, its cuts at up to 1.10);
+its global and detailed routes ended clean, and its first ECO pass had
+not routed clean when this was written (runs/r20_bit_sliced_strip.rst).

@@ -1,9 +1,9 @@
 .. ====================================================================
-.. r20_bit_sliced_strip.rst : the bit-sliced RAM strip (R55 to R67)
+.. r20_bit_sliced_strip.rst : the bit-sliced RAM strip (R55 to R72)
 .. ====================================================================
 
 ###########################################################
-R55 to R67: the bit-sliced RAM strip on the goal's outline
+R55 to R72: the bit-sliced RAM strip on the goal's outline
 ###########################################################
 
 These runs build the second plan of the specification's section 16
@@ -609,7 +609,7 @@ buffers at weak drivers of over 0.8 ns of slew (``ECO_SLOW_NET_SLEW``), 89
 buffers of the limit repairs and 420 larger sizes, and moved 31 clock
 leaves, 1,752 cells in all (8.2 um on average). Its detailed route of the
 3,107 changed nets read 20,715, 17,122 and 15,768 violations after its
-first three passes, about 15 minutes each at 12 threads, against 537 nets
+first three passes, 15 to 20 minutes each at 12 threads, against 537 nets
 for R54's first pass. That route had not ended when this record was
 written, so R72 has no ECO pass, final stage or sign-off. The dense
 channels and the hold cells' count, not the router's settings, are the
