@@ -758,14 +758,17 @@ The outline that routes (section 13.2) misses the die-area goal, and the
 three floorplans on the goal's outline (section 13.3) overflowed the global
 route, because every bus that writes or reads a coefficient RAM started or
 ended in the south channel. A second plan, built with ``make PLAN=strip``,
-puts the top on the goal's outline of 5,733.60 x 1,026.06 um and arranges
-the RAM strip by bit. Its settings are flow/vrx_tile/strip.cfg and
+puts the top on an outline within the goal, 5,703.36 x 1,026.06 um
+(5,851,990 um2; the goal's 5,733.60 um until run R70), and arranges the RAM
+strip by bit. Its settings are flow/vrx_tile/strip.cfg and
 flow/vrx_slice/strip.cfg, which every stage reads after its own, and its
 RTL changes are flow/vrx_slice/strip_rtl.patch, which make applies to copies
 of the design's files. The released plan stays the default.
 
-The channels east of the four RAMs are 79.4, 62.1, 65.5 and 56.3 um wide,
-the west strip 34.1 um and the east strip 44.2 um. The coefficient RAMs
+The channels east of the four RAMs are 77.5, 52.0, 65.5 and 50.1 um wide,
+the west strip 34.1 um and the east strip 32.2 um (79.4, 62.1, 65.5, 56.3
+and 44.2 um until run R70, which placed at 48.0% once the pin registers'
+load enables were gone). The coefficient RAMs
 stand level with the tiles, and the south channel takes the 96.7 um left
 under them. The north margin is 16.82 um, four row heights above the tile
 row, of which three whole rows lie clear of the 2.88 um row halo over the
