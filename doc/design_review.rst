@@ -299,8 +299,9 @@ RF-2   The global router may detour a short net far from its       medium    The
        pins: one net with its loads within 400 um of the driver              on the extraction. Before the detailed route,        route (report route_detours.txt), and its bad
        was routed out to 3,022 um (R51), 11.5 ns of setup                    every net whose guides exceed three times its pins'  inputs (``make route-detour-selftest``). R54's
                                                                              half-perimeter and that by more than 500 um is       global routes give 37 such nets at the top and 12
-                                                                             listed; the stage stops only when the check cannot   in the tile, listed and not stopped
-                                                                             run
+                                                                             listed; the stage stops only when the check cannot   in the tile, listed and not stopped. R72 listed
+                                                                             run                                                  159 (21 clock nets, the trunk's root among them);
+                                                                                                                                  the detours of clock nets are not mended. Open
 RF-3   The fourth ECO stage read ``report_check_types              high      Read the listings with ``-max_count`` from the       R53's second top sign-off: electrical 19 of 19,
        -violators``, which left out ``_24285_/Q`` at 300.9 fF                worst pin on, and buffer every net with a pin        worst load 284.9 fF of 300 (runs/r19_clean_build.rst)
        against 300 fF; sign-off failed it at 301.2 fF (R53)                  within 5% of its limit (commit 2c28679)

@@ -198,7 +198,9 @@ supplies, keep-outs and views.
 ## Targets and measured results
 
 Every row comes from R54 (flow files of commit 2c28679), unless it names
-another run. R53 gave the same figures.
+another run. R53 gave the same figures. These are release 1.0's; the strip
+tile's sign-off figures (R69) stand under Revision 1.1 above and in
+runs/signoff.csv.
 
 | Target | Limit | Tile | Top | Source |
 | --- | --- | --- | --- | --- |
