@@ -166,7 +166,7 @@ record of each run that decided something follows the table.
    R72  0b63924       vrx_slice   clock tree    0.00       0.00     +0.04     n/a          n/a        n/a          163 hold cells
    R72  6ff8629       vrx_slice   global route  -0.48      -3.88    -0.77     0            n/a        n/a          18 misses; host mask, reset budgets
    R72  6ff8629       vrx_slice   detail route  n/a        n/a      n/a       n/a          0          n/a          1 h 26 min at 12 threads; 71 antenna nets
-   R72  6ff8629       vrx_slice   ECO           -0.150     n/a      +0.080    n/a          15,768     n/a          Estimate after repair; 1,075 hold cells; route not ended
+   R72  6ff8629       vrx_slice   ECO           -0.150     n/a      +0.080    n/a          14,935     n/a          Estimate after repair; 1,075 hold cells; stopped
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records

@@ -608,10 +608,10 @@ The first ECO pass put in 1,075 hold cells for the 494 hold misses, 169
 buffers at weak drivers of over 0.8 ns of slew (``ECO_SLOW_NET_SLEW``), 89
 buffers of the limit repairs and 420 larger sizes, and moved 31 clock
 leaves, 1,752 cells in all (8.2 um on average). Its detailed route of the
-3,107 changed nets read 20,715, 17,122 and 15,768 violations after its
-first three passes, 15 to 20 minutes each at 12 threads, against 537 nets
-for R54's first pass. That route had not ended when this record was
-written, so R72 has no ECO pass, final stage or sign-off. The dense
+3,107 changed nets read 20,715, 17,122, 15,768 and 14,935 violations after
+its first four passes, 15 to 20 minutes each at 12 threads, against 537
+nets for R54's first pass. The run was stopped there, after 2 h 50 min of
+``make slice-gds``, so R72 has no ECO pass, final stage or sign-off. The dense
 channels and the hold cells' count, not the router's settings, are the
 cause to look at first: most of the hold misses come from the late
 ``access_clk`` leaves, and the same leaves make the worst setup misses.

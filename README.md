@@ -126,8 +126,8 @@ Open:
   multicycle exception is taken without a proof. The first ECO pass's
   repair estimate was -0.150 ns of setup and +0.080 ns of hold, with 1,075
   hold cells, 169 buffers at weak drivers and 31 clock leaves moved; its
-  detailed route of the 3,107 changed nets still had 15,768 violations
-  after three passes when this was written. Next: launch the host's
+  detailed route of the 3,107 changed nets still had 14,935 violations
+  after four passes, where the run was stopped. Next: launch the host's
   registers on the falling edge of `access_clk` (a full cycle to the pin
   registers and half a period of hold from the copy registers), or prove
   the multicycle path; keep the gated tree's leaves by their registers;
