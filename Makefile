@@ -509,13 +509,15 @@ scan-sim-selftest: $(tile_DIR)/4_place.odb
 # -----------------------------------------------------------------------------
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-checks model-test tile-signoff-ci slice-signoff-ci strip-bench-ci tile-early slice-early xcheck xcheck-selftest
+.PHONY: ci ci-checks model-test tile-signoff-ci slice-signoff-ci strip-bench-ci tile-early slice-early xcheck xcheck-selftest \
+    ram-fanin ram-fanin-selftest
 # The top's early check reads the tile's views from its placement, so that
 # the landing checks need not route the tile.
 ci:
 	$(MAKE) -k TILE_VIEW_SOURCE=4_place ci-checks
 
 ci-checks: model-test tile-signoff-ci slice-signoff-ci strip-bench-ci ci-flow tile-early slice-early xcheck xcheck-selftest \
+    ram-fanin ram-fanin-selftest \
     tile-scan-sim scan-sim-selftest layout-checks-selftest flat-selftest view-check-selftest
 
 model-test:
@@ -542,6 +544,13 @@ xcheck: $(tile_DIR)/1_synth.v $(slice_DIR)/1_synth.v
 
 xcheck-selftest: $(tile_DIR)/1_synth.v $(slice_DIR)/1_synth.v
 	$(PYTHON) scripts/xcheck/xcheck.py --selftest
+
+# No register with an asynchronous clear may feed a RAM pin register
+ram-fanin: $(slice_DIR)/1_synth.v
+	$(PYTHON) scripts/ram_fanin/ram_fanin.py --netlist $<
+
+ram-fanin-selftest:
+	$(PYTHON) scripts/ram_fanin/ram_fanin.py --selftest
 
 # -----------------------------------------------------------------------------
 # Own layout checks
@@ -686,7 +695,7 @@ slice-signoff: slice-gds tile-signoff
 	signoff run $(SLICE_TOML) --out $(SIGNOFF_OUT)/vrx_slice
 
 own-checks:
-	$(MAKE) -k own-layout-checks flat-timing ir-total clock-slew tile-scan-sim slice-scan-sim xcheck
+	$(MAKE) -k own-layout-checks flat-timing ir-total clock-slew tile-scan-sim slice-scan-sim xcheck ram-fanin
 
 # -----------------------------------------------------------------------------
 # Pictures for the documents
