@@ -4,6 +4,7 @@
     "rtl/vrx_pkg.sv",
     "rtl/vrx_clock_gate.sv",
     "rtl/vrx_reset_sync.sv",
+    "rtl/vrx_reset_sync_edge.sv",
     "rtl/vrx_bit_sync.sv",
     "rtl/vrx_accum.sv",
     "rtl/vrx_ahb_slave.sv",

@@ -65,10 +65,11 @@ set_output_delay {*}$core_outside -min 0.0      $core_outputs
 set_input_delay {*}$core_outside -max $in_max [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0.0     [get_ports core_rst_n]
 
-# core_rst_n is asserted asynchronously and released through synchronizers in
-# the top and in every tile, so its path only needs to arrive within one period.
+# test_mode bypasses the synchronizers, so core_rst_n reaches every register
+# that it clears directly. The tester changes it only while core_clk and
+# ahb_hclk are stopped (integration notes, section 6), so no removal check
+# applies, and its path is held to one shift period for recovery.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-# The synchronizers absorb the release, so there is no hold check on core_rst_n.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # -----------------------------------------------------------------------------

@@ -76,8 +76,9 @@ set_input_delay {*}$outside -min $bus_in_min $controls
 set_input_delay {*}$outside -max $bus_in_max [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0         [get_ports rst_n]
 
-# rst_n is asserted asynchronously and released through the tile's own
-# synchronizer, so its path only needs to arrive within one core period.
+# test_mode bypasses the tile's synchronizer, so rst_n reaches every register
+# that it clears directly. The tester changes the core reset only while the
+# clocks are stopped (integration notes, section 6), so no removal check
+# applies, and its path is held to one shift period for recovery.
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizer absorbs the release, so there is no hold check on rst_n.
 set_false_path -hold -from [get_ports rst_n]

@@ -44,7 +44,7 @@ module vrx_accum (
   // the whole symbol, so a later register write acts on the next one.
   assign accumulate = symbol_start && symbol_sync && !symbol_idle && acc_enable && !upd_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
       negate <= 1'b0;
@@ -54,7 +54,7 @@ module vrx_accum (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sync_count <= '0;
     end else if (acc_clear_count || round_end) begin
@@ -111,7 +111,7 @@ module vrx_accum (
     end
 
     // The slot value is at most 127 in size, so its negation fits
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         stage_valid[0] <= 1'b0;
         stage_high[0]  <= 1'b0;
@@ -131,7 +131,7 @@ module vrx_accum (
 
     // Read, SRAM and capture stages
     for (genvar stage = 1; stage < 4; stage++) begin : gen_stage
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge clk) begin
         if (!rst_n) begin
           stage_valid[stage] <= 1'b0;
           stage_high[stage]  <= 1'b0;

@@ -4,7 +4,7 @@
 
 module vrx_ahb_target (
   input  logic        core_clk,
-  input  logic        core_rst_sync_n,
+  input  logic        core_rst_edge_n,
   input  logic        link_rst_n,
   input  logic        scan_en,
   input  logic        request_toggle,
@@ -35,8 +35,8 @@ module vrx_ahb_target (
   // Take the request into one flop that only the core reset clears. An AHB
   // reset landing on this edge then either leaves the request untaken or
   // lets it finish in the next cycle from the held address and data.
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_edge_n) begin
       core_alive <= 1'b0;
       access     <= 1'b0;
     end else begin

@@ -43,7 +43,7 @@ module vrx_feeder (
   // ------------------------------------------------------------------
   // Word w is requested after edge F + 5 + w, so the address register
   // holds it from F + 6 + w and the output register from F + 9 + w.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       run   <= 1'b0;
       word  <= '0;
@@ -76,7 +76,7 @@ module vrx_feeder (
   // ------------------------------------------------------------------
   // Slot tags beside the read path
   // ------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid   <= 1'b0;
       issue_slot    <= '0;
@@ -97,7 +97,7 @@ module vrx_feeder (
   // ------------------------------------------------------------------
   // Coefficient output register
   // ------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       cof_valid <= 1'b0;
       cof_slot  <= '0;

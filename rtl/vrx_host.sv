@@ -17,7 +17,7 @@ module vrx_host (
   output logic        ahb_hresp,
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        core_rst_sync_n,
+  input  logic        core_rst_edge_n,
   input  logic        test_mode,
   input  logic        scan_en,
   output logic        acc_enable,
@@ -111,7 +111,7 @@ module vrx_host (
   // ------------------------------------------------------------------
   vrx_ahb_target u_target (
     .core_clk        (core_clk),
-    .core_rst_sync_n (core_rst_sync_n),
+    .core_rst_edge_n (core_rst_edge_n),
     .link_rst_n      (core_link_rst_n),
     .scan_en         (scan_en),
     .request_toggle  (request_toggle),
@@ -129,7 +129,7 @@ module vrx_host (
 
   vrx_regs u_regs (
     .core_clk        (core_clk),
-    .core_rst_sync_n (core_rst_sync_n),
+    .core_rst_edge_n (core_rst_edge_n),
     .scan_en         (scan_en),
     .core_ready      (core_ready),
     .reg_write       (reg_write),

@@ -76,9 +76,9 @@ module vrx_ram_arbiter #(
   // ------------------------------------------------------------------
   // Pin registers
   // ------------------------------------------------------------------
-  // No asynchronous reset here: a core reset clears the enables at a
-  // clock edge, so no SRAM pin moves between edges and the contents
-  // survive the reset.
+  // No asynchronous reset here, and every input comes from registers that
+  // the reset clears only at an edge. The enables clear at that same
+  // edge, so no SRAM pin moves between edges and the contents survive.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_enable <= 1'b0;
@@ -103,13 +103,10 @@ module vrx_ram_arbiter #(
   // Read capture
   // ------------------------------------------------------------------
   // Loads in every cycle with nothing in front of it, because the
-  // 2048x64 clock-to-output leaves no room for a select.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else begin
-      read_data <= ram_read_data;
-    end
+  // 2048x64 clock-to-output leaves no room for a select. It has no reset,
+  // since an asynchronous one would move the write data between edges.
+  always_ff @(posedge clk) begin
+    read_data <= ram_read_data;
   end
 
 endmodule

@@ -4,7 +4,7 @@
 
 module vrx_regs (
   input  logic        core_clk,
-  input  logic        core_rst_sync_n,
+  input  logic        core_rst_edge_n,
   input  logic        scan_en,
   input  logic        core_ready,
   input  logic        reg_write,
@@ -103,8 +103,8 @@ module vrx_regs (
   // ------------------------------------------------------------------
   // Control and status
   // ------------------------------------------------------------------
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_edge_n) begin
       drop_flag       <= 1'b0;
       sym_early_flag  <= 1'b0;
       mem_overrun     <= 1'b0;
@@ -170,8 +170,8 @@ module vrx_regs (
   for (genvar i = 0; i < 4; i++) begin : g_access_word
     logic [31:0] value;
 
-    always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-      if (!core_rst_sync_n)
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_edge_n)
         value <= ACCESS_RESET[i];
       else if (reg_write && reg_addr == REG_MEM_WDATA0 + 4'(i))
         value <= reg_wdata;
@@ -202,8 +202,8 @@ module vrx_regs (
     host_mask      <= {access_word[3], access_word[2]};
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n)
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_edge_n)
       mem_rdata <= '0;
     else if (access_done && !host_write)
       mem_rdata <= host_rdata;

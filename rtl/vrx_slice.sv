@@ -50,9 +50,8 @@ module vrx_slice (
   localparam int ERR_RAMS = 3;
   localparam int BITS_RAM = 7;
 
-  /* verilator lint_off SYNCASYNCNET */
   logic         core_rst_sync_n;
-  /* verilator lint_on SYNCASYNCNET */
+  logic         core_rst_edge_n;
 
   // Host side
   logic         acc_enable;
@@ -166,12 +165,16 @@ module vrx_slice (
   // ------------------------------------------------------------------
   // Core reset
   // ------------------------------------------------------------------
-  // The tiles take the raw core_rst_n and synchronize it themselves
-  vrx_reset_sync u_reset_sync (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_sync_n)
+  // The tiles take the raw core_rst_n and synchronize it themselves.
+  // Every register within two stages of a RAM pin register is cleared
+  // synchronously by core_rst_edge_n, so that no value that a pin
+  // register samples moves between edges when the reset is asserted.
+  vrx_reset_sync_edge u_reset_sync (
+    .clk        (core_clk),
+    .rst_in_n   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_sync_n),
+    .rst_edge_n (core_rst_edge_n)
   );
 
   // ------------------------------------------------------------------
@@ -192,7 +195,7 @@ module vrx_slice (
     .ahb_hresp       (ahb_hresp),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
-    .core_rst_sync_n (core_rst_sync_n),
+    .core_rst_edge_n (core_rst_edge_n),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .acc_enable      (acc_enable),
@@ -225,7 +228,7 @@ module vrx_slice (
   // ------------------------------------------------------------------
   vrx_front u_front (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (core_rst_edge_n),
     .rx_valid        (rx_valid),
     .rx_data         (rx_data),
     .frm_symbol      (frm_symbol),
@@ -254,7 +257,7 @@ module vrx_slice (
   // ------------------------------------------------------------------
   vrx_feeder u_feeder (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (core_rst_edge_n),
     .symbol_seen   (symbol_seen),
     .band          (band),
     .cycle         (cycle),
@@ -273,7 +276,7 @@ module vrx_slice (
   // ------------------------------------------------------------------
   vrx_accum u_accum (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (core_rst_edge_n),
     .symbol_start    (symbol_start),
     .symbol_sync     (symbol_sync),
     .symbol_idle     (symbol_idle),
@@ -299,7 +302,7 @@ module vrx_slice (
   // ------------------------------------------------------------------
   vrx_update u_update (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (core_rst_edge_n),
     .symbol_seen        (symbol_seen),
     .band               (band),
     .cycle              (cycle),
@@ -334,8 +337,8 @@ module vrx_slice (
     assign host_select[ram] = host_req && !host_pending && host_ram == 3'(ram);
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_edge_n) begin
       host_pending  <= 1'b0;
       host_issued   <= 1'b0;
       host_in_ram   <= 1'b0;
@@ -407,7 +410,7 @@ module vrx_slice (
       .DATA_BITS    (64)
     ) u_arbiter (
       .clk            (core_clk),
-      .rst_n          (core_rst_sync_n),
+      .rst_n          (core_rst_edge_n),
       .first_request  (feed_request),
       .first_write    (1'b0),
       .first_address  (feed_address),
@@ -488,7 +491,7 @@ module vrx_slice (
       .DATA_BITS    (48)
     ) u_arbiter (
       .clk            (core_clk),
-      .rst_n          (core_rst_sync_n),
+      .rst_n          (core_rst_edge_n),
       .first_request  (acc_request[ram]),
       .first_write    (acc_write[ram]),
       .first_address  (acc_address[8 * ram +: 8]),
@@ -557,7 +560,7 @@ module vrx_slice (
     .DATA_BITS    (32)
   ) u_bits_arbiter (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (core_rst_edge_n),
     .first_request  (bits_request),
     .first_write    (1'b0),
     .first_address  (bits_address),

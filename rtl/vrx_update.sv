@@ -81,7 +81,7 @@ module vrx_update (
   // A burst runs for tone upd_next_tone when a round is pending and the
   // symbol is idle. The first SRAM access leaves at F + 17 + 32j and the
   // last at F + 38 + 32j, inside the burst's 32 cycles.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       upd_busy       <= 1'b0;
       upd_next_tone  <= '0;
@@ -130,7 +130,7 @@ module vrx_update (
   assign element_place  = factor_place(int'(element_mode), int'(column));
   assign element_word   = tone_word + 11'(6 * element_place.frame_offset) + 11'(element_place.slot);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       factor_enable <= 1'b0;
       factor_word   <= '0;
@@ -174,7 +174,7 @@ module vrx_update (
   assign sum_q = {sums[23], sums[23:12]} - {sums[11], sums[11:0]};
   assign half  = gain == 4'd0 ? 16'd0 : 16'd1 << (gain - 4'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       biased_i <= '0;
       biased_q <= '0;
@@ -184,7 +184,7 @@ module vrx_update (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       delta_i <= '0;
       delta_q <= '0;
