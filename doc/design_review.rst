@@ -64,8 +64,10 @@ R2-3   Tile-to-tile hold rests on near-zero wire delay, and the    high      Min
        tile's budgets covered setup only                                     (section 14.2), delay cells allowed inside the tile  fast corner with those budgets (run R13); flat
                                                                                                                                   timing across the abutments, hold +0.036 ns at
                                                                                                                                   the fast corner (R43, R45)
-R2-4   Asserting the core reset mid-write can corrupt an SRAM      high      RAM pin registers have no asynchronous reset; the    ``vrx_slice_tb +test=core_reset`` (RAM read back);
-       word                                                                  synchronized reset clears their enables at an edge   the structure of vrx_ram_arbiter
+R2-4   Asserting the core reset mid-write can corrupt an SRAM      high      RAM pin registers have no asynchronous reset, and    ``vrx_slice_tb +test=core_reset`` (RAM read back);
+       word                                                                  every register within two stages of one is cleared   ``make ram-fanin`` on the top's synthesized
+                                                                             at a clock edge by ``core_rst_edge_n``, with the     netlist (no asynchronous clear in a pin register
+                                                                             pin registers' enables at that same edge             or its fan-in)
 R2-5   An AHB reset mid-transfer can hand the core a torn write    high      Held address, data and direction are not reset;      ``vrx_slice_tb +test=ahb_reset`` and
                                                                              handshake registers clear under either reset         ``+test=reset_sweep``
 R2-6   The first access after an AHB-only reset could be either    medium    Wait states for up to 8 cycles until core-ready,     ``vrx_slice_tb +test=ahb_reset``
@@ -99,8 +101,8 @@ as in section 1. The bench runs are listed in design.json and
 designs/vrx_tile.json, where ``signoff run`` takes them for its checks
 ``bench``, ``mutants`` and ``coverage`` in ``make ci`` and also ``gatesim``
 and ``power`` in ``make signoff``. The project's own checks run in the own
-checks of ``make signoff``, and the four-state check, the tile's scan runs
-and every self-test also run in ``make ci``. The table gives each item with
+checks of ``make signoff``, and the four-state check, the RAM fan-in check,
+the tile's scan runs and every self-test also run in ``make ci``. The table gives each item with
 its tests and where they run.
 
 ====  =======================================================  ====================================================  ========================================
@@ -131,6 +133,10 @@ V-7   Four-state reset of the netlists                         scripts/xcheck/xc
 V-8   Scan shift of every chain, and isolation of the chains   scripts/scan_shift/scan_shift.py on the placed        ``make tile-scan-sim``,
       in functional mode                                       netlists, shift and isolation runs of both levels     ``make slice-scan-sim``,
                                                                                                                      ``make scan-sim-selftest``
+V-9   No RAM pin moves between edges under a core reset        scripts/ram_fanin/ram_fanin.py on the top's           ``make ram-fanin`` and
+                                                               synthesis netlist: no live asynchronous clear or set  ``make ram-fanin-selftest``
+                                                               on a RAM pin register or on a register behind its
+                                                               inputs through gates
 ====  =======================================================  ====================================================  ========================================
 
 All runs of V-1 to V-6 pass against the model. V-3 and V-5 share the run
@@ -163,6 +169,12 @@ The checks also leave these weaknesses.
   the ``workload`` run (``[power]`` from ``traffic_start_ns`` to
   ``traffic_end_ns``), after the RAMs have been loaded through the slave.
   Each tile counts with its own workload run.
+- The RAM fan-in check looks one register stage behind the pin registers.
+  A stage further back, the error bus of tile 1, which its own
+  synchronizer clears, reaches the accumulator's first stage, whose only
+  RAM access on the next edge is a read. RTL simulation applies the reset
+  to every register at the same instant, so no bench run can show this
+  class of fault.
 - The four-state check releases both resets together, from synthesis
   netlists. A lone reset is checked for unknown values only by gate
   simulation, which starts from random and all-ones states.
@@ -183,7 +195,9 @@ bench run of its level beside the unchanged design, with every output port
 compared on every ``core_clk`` cycle. Each changes internal state and no
 port, and the reasons below show why none can reach a port while
 ``tile_mode`` is tied, ``test_mode`` is 0 and each reset lasts its 100 ns.
-No test was added for them.
+No test was added for them. The top's draw after the RAM clients took the
+edge-timed reset (commit 29fa24f) gives the same scores and the same three
+survivors, numbered 13, 103 and 105. They were not applied by hand again.
 
 .. table:: Surviving mutants
    :widths: auto

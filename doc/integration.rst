@@ -141,10 +141,14 @@ Ports                                                              Clock        
 
 An input budget is the delay outside the block after the clock edge, and an
 output budget is the time that the chip's capture needs before the next
-edge. ``core_rst_n`` is held to one period from its pin with no hold check,
-because its release passes synchronizers. ``ahb_hresetn`` is timed like the
-other AHB inputs, with recovery and removal at the registers it clears.
-Every output is driven from a register.
+edge. ``core_rst_n`` is held to one period from its pin with no hold check.
+In mode ``func`` its release passes synchronizers. In mode ``shift`` it
+reaches every register that it clears directly, and the exception rests on
+the test rule of section 6: the reset changes only while both clocks are
+stopped. ``ahb_hresetn`` is timed like the other AHB inputs, with recovery
+and removal at the registers it clears. Every output is driven from a
+register, except ``ahb_hreadyout`` and ``ahb_hresp``, which pass through one
+gate after their registers.
 
 6 Resets
 ========
@@ -158,19 +162,23 @@ and what it keeps.
 =================  =========================  ==================================================  ===========================================
 Reset              Release                    Clears                                              Keeps
 =================  =========================  ==================================================  ===========================================
-``core_rst_n``     Any time. Two-stage        Every core register of the top and the tiles,       RAM contents, because the RAM pin registers
-                   synchronizers in the top   tones in flight, the update round, ``sync_count``,  have no asynchronous reset and their enables
-                   and in every tile          ``DROP_COUNT``, every register of the map, and      are cleared at a clock edge
-                                              the handshake registers on both sides
+``core_rst_n``     Any time. Two-stage        Every core register of the top and the tiles,       RAM contents, because no register that
+                   synchronizers in the top   tones in flight, the update round, ``sync_count``,  drives a RAM pin or feeds one through gates
+                   and in every tile          ``DROP_COUNT``, every register of the map, and      has an asynchronous reset, and the pin
+                                              the handshake registers on both sides               registers' enables clear at a clock edge
 ``ahb_hresetn``    Synchronous to             The AHB slave's state and response, the wait        Core registers, RAM contents, tones in
                    ``ahb_hclk``, as the       window counter, and the handshake registers on      flight, and the held address, data and
                    fabric releases it         both sides                                          direction of the handshake
 =================  =========================  ==================================================  ===========================================
 
-While the core reset is asserted, and for about six ``ahb_hclk`` cycles
-after its release, ``STATUS.core_ready`` is 0 and every AHB transfer
-receives ERROR. That includes an access in the first cycle after the
-release and a transfer that was waiting when the reset was asserted. After
+While the core reset is asserted, and until the slave sees
+``core_ready`` again, every AHB transfer receives ERROR. That includes an
+access in the first cycle after the release and a transfer that was waiting
+when the reset was asserted. The reset synchronizer, the core-side ready
+register and the slave's ready synchronizer bring ``core_ready`` to the
+slave within four ``core_clk`` and four ``ahb_hclk`` cycles of the release,
+so a transfer whose address phase comes seven or more ``ahb_hclk`` cycles
+after the release is taken at the rated clocks. After
 an AHB reset alone, the slave takes an address phase in the first cycle
 after the release and inserts wait states until the core-ready flag
 returns. A transfer that the core had already taken completes intact, and
@@ -183,7 +191,9 @@ description's section 3. ``ahb_hreadyout`` and ``ahb_hresp`` pass through
 one gate after their registers (the design review's section 4).
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so the tester
-controls both resets directly.
+controls both resets directly. The tester must then change ``core_rst_n``
+only while ``core_clk`` and ``ahb_hclk`` are stopped, because the shift
+mode's constraints make no removal check on it.
 
 7 Test
 ======

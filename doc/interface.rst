@@ -47,8 +47,10 @@ Port                   Dir   Width  Edge   Description
 ``scan_out``           out   8      east   Core-clock scan chains
 =====================  ====  =====  =====  ============================================
 
-All outputs are driven from registers. ``dec_*`` are 0 while ``dec_valid``
-is 0. ``ahb_hrdata`` is 0 outside the data phase of a read.
+All outputs are driven from registers, except ``ahb_hreadyout`` and
+``ahb_hresp``, which pass through one gate after their registers. ``dec_*``
+are 0 while ``dec_valid`` is 0. ``ahb_hrdata`` is 0 outside the data phase
+of a read.
 
 2 Ports of vrx_tile
 ===================
@@ -100,29 +102,36 @@ starts within 8 cycles after ``ahb_hresetn`` is released. While
 ===========
 
 The table gives the register map. Reserved bits read 0 and ignore writes.
+A field without a stated reset value resets to 0.
 
-=======  ==============  ======  ============================================================
-Offset   Name            Access  Fields
-=======  ==============  ======  ============================================================
-0x00     ``ID``          RO      0x56525801
-0x04     ``STATUS``      mixed   0 ``core_ready`` RO, 1 ``drop`` W1C, 2 ``sym_early`` W1C,
-                                 3 ``mem_done`` RO, 4 ``mem_overrun`` W1C, 5 ``upd_busy`` RO,
-                                 6 ``upd_done`` W1C
-0x08     ``DROP_COUNT``  RW      15:0 dropped vectors, saturating. A write clears it
-0x0C     ``ACC_CTRL``    RW      0 ``enable``, 1 ``clear_count`` (write 1, reads 0),
-                                 6:4 ``column`` (reset 2), 15:8 ``sync_count`` RO
-0x10     ``UPD_CTRL``    RW      0 ``start`` (write 1), 6:4 ``column`` (reset 2),
-                                 11:8 ``gain`` (reset 4)
-0x14     ``UPD_STATUS``  RO      0 ``busy``, 15:8 ``next_tone``
-0x20     ``MEM_ADDR``    RW      10:0 ``word``, 14:12 ``ram``, 15 ``stream``
-0x24     ``MEM_WDATA0``  RW      Write data bits 31:0
-0x28     ``MEM_WDATA1``  RW      Write data bits 63:32
-0x2C     ``MEM_MASK0``   RW      Write mask bits 31:0 (reset all ones)
-0x30     ``MEM_MASK1``   RW      Write mask bits 63:32 (reset all ones)
-0x34     ``MEM_CMD``     WO      0 ``write`` (1) or read (0), 1 ``increment``
-0x38     ``MEM_RDATA0``  RO      Read data bits 31:0
-0x3C     ``MEM_RDATA1``  RO      Read data bits 63:32
-=======  ==============  ======  ============================================================
+=======  ==============  ===========  ============================================================
+Offset   Name            Access       Fields
+=======  ==============  ===========  ============================================================
+0x00     ``ID``          RO           0x56525801
+0x04     ``STATUS``      mixed        0 ``core_ready`` RO, 1 ``drop`` W1C, 2 ``sym_early`` W1C,
+                                      3 ``mem_done`` RO, 4 ``mem_overrun`` W1C, 5 ``upd_busy`` RO,
+                                      6 ``upd_done`` W1C
+0x08     ``DROP_COUNT``  RW           15:0 dropped vectors, saturating. A write clears it
+0x0C     ``ACC_CTRL``    RW           0 ``enable``, 1 ``clear_count`` (write 1, reads 0),
+                                      6:4 ``column`` (reset 2), 15:8 ``sync_count`` RO
+0x10     ``UPD_CTRL``    RW           0 ``start`` (write 1, reads 0), 6:4 ``column`` (reset 2),
+                                      11:8 ``gain`` (reset 4)
+0x14     ``UPD_STATUS``  RO           0 ``busy``, 15:8 ``next_tone``
+0x20     ``MEM_ADDR``    RW           10:0 ``word``, 14:12 ``ram``, 15 ``stream``
+0x24     ``MEM_WDATA0``  RW           Write data bits 31:0
+0x28     ``MEM_WDATA1``  RW           Write data bits 63:32
+0x2C     ``MEM_MASK0``   RW           Write mask bits 31:0, a 1 writes the bit (reset all ones)
+0x30     ``MEM_MASK1``   RW           Write mask bits 63:32, a 1 writes the bit (reset all ones)
+0x34     ``MEM_CMD``     WO, reads 0  0 ``write`` (1) or read (0), 1 ``increment``
+0x38     ``MEM_RDATA0``  RO           Read data bits 31:0, unchanged by a write access
+0x3C     ``MEM_RDATA1``  RO           Read data bits 63:32, unchanged by a write access
+=======  ==============  ===========  ============================================================
+
+``STATUS.upd_busy`` and ``UPD_STATUS.busy`` are 1 from the start of an update
+round, while the round is still pending too, until it ends. They fall one
+``core_clk`` cycle before the end sets ``STATUS.upd_done``.
+``UPD_STATUS.next_tone`` is the tone of the round's next burst, or of the
+burst in progress, and 0 when no round is pending or running.
 
 ``MEM_ADDR.ram`` selects ``cof_ram0`` to ``cof_ram3`` (0 to 3), ``err_ram0``
 to ``err_ram2`` (4 to 6) or ``bits_ram`` (7). The small RAMs use
@@ -144,21 +153,27 @@ loaded with two transfers per word.
 The table gives the outcome wherever two requests can meet on one address
 or resource.
 
-=========================================================  ==============================================================
-Case                                                       Outcome
-=========================================================  ==============================================================
-Feeder, update engine and host on one coefficient RAM      Feeder first, then engine, then host. The host's access waits
-Accumulator, update engine and host on one error RAM       Accumulator first, then engine, then host
-Host access requested while the previous one is pending    The new command is dropped and ``STATUS.mem_overrun`` is set
-Host write and update write to bits of one word            Each writes only its masked bits. Where both write the same
-                                                           bits the later write wins, and the order is free
-Host write to feedforward bits during an update round      Kept, because the engine writes only factor bits
-Host write and accumulator write to one error sum          The later write wins, and the order is free
-``UPD_CTRL.start`` while a round is running                Ignored
-Write to ``ACC_CTRL`` or ``UPD_CTRL`` during a round       Fields take effect at the next round or sync symbol
-AHB transfer while the core domain is in reset             ERROR, no effect
-Transfer waiting when the core reset is asserted           ERROR. A RAM write it started may or may not take place
-AHB reset during a transfer                                The transfer is completed intact or cancelled, never partial
-Transfer within 8 cycles after ``ahb_hresetn`` release     Wait states until ``core_ready``, ERROR if it is still 0
-``rx_valid`` during a core reset or before ``frm_symbol``  Dropped and counted once the core is out of reset
-=========================================================  ==============================================================
+===========================================================================  ===============================================================
+Case                                                                         Outcome
+===========================================================================  ===============================================================
+Feeder, update engine and host on one coefficient RAM                        Feeder first, then engine, then host. The host's access waits
+Accumulator, update engine and host on one error RAM                         Accumulator first, then engine, then host
+Host access requested while the previous one is pending                      The new command is dropped and ``STATUS.mem_overrun`` is set
+Host write to ``MEM_ADDR`` while an access with increment is pending         The increment acts on the word that ``MEM_ADDR`` holds when the
+                                                                             access completes. The order of the two is free
+Host write and update write to bits of one word                              Each writes only its masked bits. Where both write the same
+                                                                             bits the later write wins, and the order is free
+Host write to feedforward bits during an update round                        Kept, because the engine writes only factor bits
+Host write and accumulator write to one error sum                            The later write wins, and the order is free
+``UPD_CTRL.start`` while a round is pending or running                       Ignored
+Write to ``ACC_CTRL`` or ``UPD_CTRL`` during a round                         A round uses the column and gain written with its start.
+                                                                             ``ACC_CTRL.enable`` and ``column`` act from the first sync
+                                                                             symbol after the round
+AHB transfer while the core domain is in reset                               ERROR, no effect
+Transfer waiting when the core reset is asserted                             ERROR. A RAM write it started may or may not take place. A
+                                                                             transfer whose OKAY is already driven completes OKAY
+Host RAM access pending when the core reset is asserted, its transfer ended  It may or may not take place
+AHB reset during a transfer                                                  The transfer is completed intact or cancelled, never partial
+Transfer within 8 cycles after ``ahb_hresetn`` release                       Wait states until ``core_ready``, ERROR if it is still 0
+``rx_valid`` during a core reset or before ``frm_symbol``                    Dropped and counted once the core is out of reset
+===========================================================================  ===============================================================

@@ -307,8 +307,9 @@ other elements lie in ``cof_ram3``.
 
 ``frm_symbol`` is asserted for one cycle at edge F, 8 cycles before the first
 tone vector of a symbol. ``frm_sync`` and ``frm_idle`` are sampled with it
-and describe the symbol that follows. A symbol with ``frm_idle`` = 1 is idle.
-It has no band, and its cycles belong to the update engine and the host.
+and describe the symbol that follows. A symbol with ``frm_idle`` = 1 is idle
+whatever the value of ``frm_sync``. It has no band, and its cycles belong to
+the update engine and the host.
 
 In a symbol that is not idle, tone n (0 to 255) is accepted when
 ``rx_valid`` is launched exactly at edge F + 8 + 6n. Every other
@@ -376,10 +377,10 @@ errors multiplied by one mode's pilot sign separates that mode's column of
 factors from the others.
 
 The accumulator runs when ``ACC_CTRL.enable`` is set and no update round is
-pending or running. At each ``frm_symbol`` of a sync symbol it latches
-s = ``ACC_CTRL.sync_count`` modulo 8 and increments ``sync_count``
-(saturating at 255). For every accepted tone t of that symbol and every mode
-m it then forms, for I and Q separately,
+pending or running. At each ``frm_symbol`` of a sync symbol at which it
+runs, it latches s = ``ACC_CTRL.sync_count`` modulo 8 and increments
+``sync_count`` (saturating at 255). For every accepted tone t of that
+symbol and every mode m it then forms, for I and Q separately,
 
   A[t][m] = sat(A[t][m] + w_c[s] v, 12)
 
@@ -448,19 +449,34 @@ are 1 and both clocks run at 25 MHz.
 ``core_rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer in the top and in every tile, bypassed in ``test_mode``. A tile
 ignores its inputs at the first two edges after the release and loads at
-the third. While the reset is asserted and until the release reaches each
-part, the core logic of the top and of every tile is held idle. Every register returns to its reset
+the third, and the top takes its inputs from the same edge. While the reset
+is asserted and until the release reaches each part, the core logic of the
+top and of every tile is held idle. Every register returns to its reset
 value, in-flight tones are lost, the update round is abandoned and
-``sync_count`` and ``DROP_COUNT`` are cleared. RAM contents are kept. To keep
-them, the registers that drive RAM pins have no asynchronous reset. The
-synchronized reset clears their enables at a clock edge, so no RAM pin
-changes between edges.
+``sync_count`` and ``DROP_COUNT`` are cleared. RAM contents are kept.
+
+To keep them, no RAM pin changes between clock edges, and no register that
+a RAM pin register samples does either. The pin registers have no
+asynchronous reset. The registers behind them, in the front, the feeders,
+the accumulator, the update engine, the arbiters, the register file and the
+core side of the handshake, are cleared synchronously by
+``core_rst_edge_n``. That signal is a copy of the synchronizer's second
+stage without its asynchronous clear, so it releases at the same edge and
+asserts at the first edge after the reset is asserted. At the next edge
+these registers clear and the pin registers' enables with them. An access
+loaded into the pin registers before that edge reaches its RAM whole. The
+capture registers at the RAM outputs have no reset, and the tiles and the
+aligner keep their asynchronous one.
 
 While the core domain is in reset, ``STATUS.core_ready`` is 0 and every AHB
 transfer to the slave receives an ERROR response, including a transfer that
-was waiting for the core when the reset was asserted. An access in the first
-cycle after the release therefore also receives ERROR, until
-``core_ready`` returns about six ``ahb_hclk`` cycles later.
+was waiting for the core when the reset was asserted, unless its OKAY was
+already driven. An access in the first cycle after the release therefore
+also receives ERROR. The reset synchronizer, the core-side ready register
+and the slave's ready synchronizer bring ``core_ready`` to the slave within
+four ``core_clk`` and four ``ahb_hclk`` cycles of the release, so a
+transfer whose address phase comes seven or more ``ahb_hclk`` cycles after
+the release is taken at the rated clocks.
 
 11.3 AHB reset
 --------------
@@ -486,7 +502,8 @@ only if the flag is still low at the end of that window.
 
 Each reset must be asserted for at least 100 ns with both clocks running.
 That is more than 8 ``core_clk`` cycles and 4 ``ahb_hclk`` cycles, which the
-synchronizers, the synchronous clear of the RAM pins and the handshake need.
+synchronizers, the handshake and the synchronous clear of the RAM clients
+and pin registers, two ``core_clk`` edges after the assertion, need.
 
 12 Memories and arbitration
 ===========================
@@ -887,8 +904,10 @@ as it took it from the feeder output register before. The write backs of
 the accumulator and the factor writes of the update engine reach their
 RAMs at the same edges as in the released RTL, each from a register of its
 client. A host write is committed at a
-falling edge, so a core reset in the half period before it now cuts the
-write, which the interface description allows.
+falling edge. The edge-timed reset clears the pin registers at the falling
+edge after the rising edge at which it asserts, so a core reset seen at the
+rising edge before the commit cuts the write, which the interface
+description allows.
 
 16.5 Hold at the RAM inputs
 ---------------------------
