@@ -6,7 +6,9 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 from pathlib import Path
 
@@ -356,21 +358,30 @@ def report(netlist, liberty, limit):
 # Self-test
 # -----------------------------------------------------------------------------
 def selftest(liberty):
-    """Each case netlist must give the verdict its name starts with."""
-    cases = sorted((ROOT / CASES).glob("*.v"))
-    if not cases:
-        raise CannotRun(f"no case in {CASES}")
+    """The base netlist must pass, and each edit of it give the verdict its name starts with."""
+    base = ROOT / CASES / "base.v"
+    edits = sorted((ROOT / CASES).glob("*.sed"))
+    if not base.is_file() or not edits:
+        raise CannotRun(f"no base netlist or no edit in {CASES}")
     status = PASSED
-    for case in cases:
-        expected = {"pass": PASSED, "fail": FAILED, "cannot": CANNOT_RUN}[case.name.split("_")[0]]
-        try:
-            got = PASSED if not check(case, liberty)[2] else FAILED
-        except CannotRun:
-            got = CANNOT_RUN
-        verdict = "ok" if got == expected else "WRONG"
-        print(f"ram_fanin selftest: {case.name}: got {got}, expected {expected}: {verdict}")
-        if got != expected:
-            status = FAILED
+    with tempfile.TemporaryDirectory() as work:
+        cases = [(base, PASSED)]
+        for edit in edits:
+            netlist = Path(work) / f"{edit.stem}.v"
+            result = subprocess.run(["sed", "-f", str(edit), str(base)], capture_output=True, text=True)
+            if result.returncode or result.stdout == base.read_text():
+                raise CannotRun(f"{edit.name} does not change {base.name}")
+            netlist.write_text(result.stdout)
+            cases.append((netlist, {"pass": PASSED, "fail": FAILED, "cannot": CANNOT_RUN}[edit.name.split("_")[0]]))
+        for netlist, expected in cases:
+            try:
+                got = PASSED if not check(netlist, liberty)[2] else FAILED
+            except CannotRun:
+                got = CANNOT_RUN
+            verdict = "ok" if got == expected else "WRONG"
+            print(f"ram_fanin selftest: {netlist.stem}: got {got}, expected {expected}: {verdict}")
+            if got != expected:
+                status = FAILED
     print(f"ram_fanin selftest: {'PASS' if status == PASSED else 'FAIL'}")
     return status
 

@@ -1,5 +1,5 @@
 // ====================================================================
-// fail_hardened_output.v       hardened instance output into a pin
+// base.v                       RAM pin fed through an edge-cleared gate
 // ====================================================================
 
 module case_top(clk, rst_n, d);
@@ -28,13 +28,10 @@ module case_top(clk, rst_n, d);
     .Q(source_q),
     .RESET_B(hi)
   );
-  vrx_tile tile (
-    .core_clk(clk),
-    .smp_out_valid(other_q)
-  );
+
   sg13g2_and2_1 gate (
     .A(source_q),
-    .B(other_q),
+    .B(clear),
     .X(pin_d)
   );
   sg13g2_dfrbpq_1 pin (
