@@ -17,16 +17,16 @@ vrx_slice,synth_cells,14042
 vrx_slice,timed_endpoints,26798
 vrx_slice,wire_length_um,3.47114e+06
 vrx_tile,bench_hop_cycles,5
-vrx_tile,cell_area_um2,302121
+vrx_tile,cell_area_um2,300555
 vrx_tile,core_area_um2,455090
 vrx_tile,die_area_um2,470880
-vrx_tile,excepted_endpoints,531
+vrx_tile,excepted_endpoints,530
 vrx_tile,exceptions,11
-vrx_tile,hold_slack_ns,0.017825
+vrx_tile,hold_slack_ns,0.017938
 vrx_tile,max_delays_ns,73.966
 vrx_tile,period_ns,11.322
-vrx_tile,power_mw,13.6913
-vrx_tile,setup_slack_ns,0.053011
+vrx_tile,power_mw,13.2335
+vrx_tile,setup_slack_ns,0.09247
 vrx_tile,synth_cells,15059
-vrx_tile,timed_endpoints,7746
-vrx_tile,wire_length_um,1.08653e+06
+vrx_tile,timed_endpoints,7745
+vrx_tile,wire_length_um,983874
