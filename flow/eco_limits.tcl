@@ -12,7 +12,9 @@
 # - a net with a pin over the slew or capacitance limit less a margin
 #   (ECO_LIMIT_MARGIN, percent of the limit) gets one buffer
 #   (ECO_LIMIT_BUFFER) at its driver, which then drives all of its loads
-#   (insert_buffer appends a number to the names it is given).
+#   (insert_buffer appends a number to the names it is given);
+# - with ECO_PORT_BUFFER_MOVE, the input buffer of a setup miss from an
+#   input port is moved beside its port.
 # The new cells are legalised with every other cell locked, the changed nets
 # are routed again, and diodes are added in bounded rounds.
 
@@ -199,6 +201,46 @@ foreach name $limit_nets {
         -buffer_name eco_limit_$added -net_name eco_limit_net_$added
     lappend touched $name
     puts "eco_limits: $name buffered at its driver ([llength $pins] loads)"
+}
+
+# -----------------------------------------------------------------------------
+# Input buffers on setup misses from ports
+# -----------------------------------------------------------------------------
+# The placer may pull a port's input buffer far from its port, and the chip's
+# weak driver then carries the whole wire. With ECO_PORT_BUFFER_MOVE, an
+# input buffer on a setup miss from its port is moved beside the port and
+# legalised with the new cells. In R73 ahb_hresetn reached the core side's
+# link reset synchronizer 0.188 ns late, with its buffer 683 um from the pin.
+if {[setting ECO_PORT_BUFFER_MOVE]} {
+    set core [$block getCoreArea]
+    set moved {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        set pins [lreverse [[$path path] pins]]
+        if {[llength $pins] < 3 || ![[lindex $pins 0] is_top_level_port]} continue
+        set buffer_input [sta::sta_to_db_pin [lindex $pins 1]]
+        if {$buffer_input eq "NULL"} continue
+        set buffer [$buffer_input getInst]
+        if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [$buffer getName] in $moved} continue
+        set ports [[$buffer_input getNet] getBTerms]
+        if {[llength $ports] != 1} continue
+        set box [[lindex $ports 0] getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        lassign [$buffer getLocation] old_x old_y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict unset old_cells [$buffer getName]
+        lappend moved [$buffer getName]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend touched [[$iterm getNet] getName]
+            }
+        }
+        puts "eco_limits: [$buffer getName] of port [[lindex $ports 0] getName] moved from\
+              ([expr {$old_x / 1000.0}], [expr {$old_y / 1000.0}]) um to its port\
+              ([sta::format_time [$path slack] 4] ns)"
+    }
+    puts "eco_limits: [llength $moved] input buffers moved to their ports"
 }
 
 # -----------------------------------------------------------------------------
