@@ -65,9 +65,9 @@ R2-3   Tile-to-tile hold rests on near-zero wire delay, and the    high      Min
                                                                                                                                   timing across the abutments, hold +0.036 ns at
                                                                                                                                   the fast corner (R43, R45)
 R2-4   Asserting the core reset mid-write can corrupt an SRAM      high      RAM pin registers have no asynchronous reset, and    ``vrx_slice_tb +test=core_reset`` (RAM read back);
-       word                                                                  every register within two stages of one is cleared   ``make ram-fanin`` on the top's synthesized
-                                                                             at a clock edge by ``core_rst_edge_n``, with the     netlist (no asynchronous clear in a pin register
-                                                                             pin registers' enables at that same edge             or its fan-in)
+       word                                                                  every register behind one is cleared at a clock      ``make ram-fanin`` on the top's synthesized
+                                                                             edge by ``core_rst_edge_n``, with the pin            netlist (no asynchronous clear in a pin register
+                                                                             registers' enables at that same edge                 or its fan-in)
 R2-5   An AHB reset mid-transfer can hand the core a torn write    high      Held address, data and direction are not reset;      ``vrx_slice_tb +test=ahb_reset`` and
                                                                              handshake registers clear under either reset         ``+test=reset_sweep``
 R2-6   The first access after an AHB-only reset could be either    medium    Wait states for up to 8 cycles until core-ready,     ``vrx_slice_tb +test=ahb_reset``
@@ -170,9 +170,13 @@ The checks also leave these weaknesses.
   ``traffic_end_ns``), after the RAMs have been loaded through the slave.
   Each tile counts with its own workload run.
 - The RAM fan-in check looks one register stage behind the pin registers.
-  A stage further back, the error bus of tile 1, which its own
-  synchronizer clears, reaches the accumulator's first stage, whose only
-  RAM access on the next edge is a read. RTL simulation applies the reset
+  A stage further back, the front end's cadence registers and the error
+  bus of tile 1 keep their asynchronous reset. A value that one of them
+  takes when the reset asserts can reach a client at the next edge, and
+  the pin registers' enables clear one edge later, before the client's
+  request reaches a RAM. A request can pass only when the fall of the
+  synchronizer's second stage reaches the edge-timed copy inside its setup
+  window, so that the clear comes one edge late. RTL simulation applies the reset
   to every register at the same instant, so no bench run can show this
   class of fault.
 - The four-state check releases both resets together, from synthesis

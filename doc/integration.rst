@@ -174,9 +174,10 @@ Reset              Release                    Clears                            
 While the core reset is asserted, and until the slave sees
 ``core_ready`` again, every AHB transfer receives ERROR. That includes an
 access in the first cycle after the release and a transfer that was waiting
-when the reset was asserted. The reset synchronizer, the core-side ready
-register and the slave's ready synchronizer bring ``core_ready`` to the
-slave within four ``core_clk`` and four ``ahb_hclk`` cycles of the release,
+when the reset was asserted. The reset synchronizer and its edge-timed
+copy, the core-side ready register and the slave's ready synchronizer bring
+``core_ready`` to the slave within five ``core_clk`` and four ``ahb_hclk``
+cycles of the release,
 so a transfer whose address phase comes seven or more ``ahb_hclk`` cycles
 after the release is taken at the rated clocks. After
 an AHB reset alone, the slave takes an address phase in the first cycle

@@ -449,7 +449,8 @@ are 1 and both clocks run at 25 MHz.
 ``core_rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer in the top and in every tile, bypassed in ``test_mode``. A tile
 ignores its inputs at the first two edges after the release and loads at
-the third, and the top takes its inputs from the same edge. While the reset
+the third, and so does the top's front end. The RAM clients of the top
+start one edge later, at the fourth. While the reset
 is asserted and until the release reaches each part, the core logic of the
 top and of every tile is held idle. Every register returns to its reset
 value, in-flight tones are lost, the update round is abandoned and
@@ -457,26 +458,27 @@ value, in-flight tones are lost, the update round is abandoned and
 
 To keep them, no RAM pin changes between clock edges, and no register that
 a RAM pin register samples does either. The pin registers have no
-asynchronous reset. The registers behind them, in the front, the feeders,
-the accumulator, the update engine, the arbiters, the register file and the
+asynchronous reset. The registers behind them, in the feeders, the
+accumulator, the update engine, the arbiters, the register file and the
 core side of the handshake, are cleared synchronously by
-``core_rst_edge_n``. That signal is a copy of the synchronizer's second
-stage without its asynchronous clear, so it releases at the same edge and
-asserts at the first edge after the reset is asserted. At the next edge
-these registers clear and the pin registers' enables with them. An access
-loaded into the pin registers before that edge reaches its RAM whole. The
-capture registers at the RAM outputs have no reset, and the tiles and the
-aligner keep their asynchronous one.
+``core_rst_edge_n``. That signal is the synchronizer's second stage taken
+once more through a register without an asynchronous clear, so it asserts
+at the first edge after the second stage clears and releases one edge after
+it. At the next edge these registers clear and the pin registers' enables
+with them. An access loaded into the pin registers before that edge reaches
+its RAM whole. The capture registers at the RAM outputs have no reset. The
+front end, the aligner and the tiles keep their asynchronous reset, so that
+the tiles' inputs are idle from the moment the reset is asserted.
 
 While the core domain is in reset, ``STATUS.core_ready`` is 0 and every AHB
 transfer to the slave receives an ERROR response, including a transfer that
 was waiting for the core when the reset was asserted, unless its OKAY was
 already driven. An access in the first cycle after the release therefore
-also receives ERROR. The reset synchronizer, the core-side ready register
-and the slave's ready synchronizer bring ``core_ready`` to the slave within
-four ``core_clk`` and four ``ahb_hclk`` cycles of the release, so a
-transfer whose address phase comes seven or more ``ahb_hclk`` cycles after
-the release is taken at the rated clocks.
+also receives ERROR. The reset synchronizer and its edge-timed copy,
+the core-side ready register and the slave's ready synchronizer bring
+``core_ready`` to the slave within five ``core_clk`` and four ``ahb_hclk``
+cycles of the release, so a transfer whose address phase comes seven or
+more ``ahb_hclk`` cycles after the release is taken at the rated clocks.
 
 11.3 AHB reset
 --------------
@@ -503,7 +505,7 @@ only if the flag is still low at the end of that window.
 Each reset must be asserted for at least 100 ns with both clocks running.
 That is more than 8 ``core_clk`` cycles and 4 ``ahb_hclk`` cycles, which the
 synchronizers, the handshake and the synchronous clear of the RAM clients
-and pin registers, two ``core_clk`` edges after the assertion, need.
+and pin registers, three ``core_clk`` edges after the assertion, need.
 
 12 Memories and arbitration
 ===========================

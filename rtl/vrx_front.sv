@@ -54,7 +54,7 @@ module vrx_front (
   // ------------------------------------------------------------------
   // Frame strobe input registers
   // ------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_in <= 1'b0;
       sync_in   <= 1'b0;
@@ -78,7 +78,7 @@ module vrx_front (
   assign symbol_idle  = idle_in;
   assign period       = tone_period[7:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_seen <= 1'b0;
       band        <= 1'b0;
@@ -114,7 +114,7 @@ module vrx_front (
   assign tone_due = symbol_seen && band && phase == 3'd0 && tone_period[9:8] == 2'b00;
   assign accept   = rx_valid && tone_due;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_valid       <= 1'b0;
       drop_event      <= 1'b0;
@@ -129,7 +129,7 @@ module vrx_front (
   // ------------------------------------------------------------------
   // Sample bus register
   // ------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_first <= 1'b0;
       smp_sync  <= 1'b0;

@@ -24,11 +24,11 @@ module vrx_reset_sync_edge (
     end
   end
 
-  // A copy of stage2 without the asynchronous clear. It releases at the
-  // same edge as stage2 but asserts only at the first edge after the
-  // reset, so a synchronous clear taken from it moves only at edges.
+  // A copy of stage2, one edge later and without an asynchronous clear.
+  // It asserts at the first edge after stage2 clears, so a synchronous
+  // clear taken from it moves only at edges. Stage 1 feeds stage 2 alone.
   always_ff @(posedge clk) begin
-    stage_edge <= stage1;
+    stage_edge <= stage2;
   end
 
   // Scan controls the reset directly, so the synchronizer is bypassed in test mode

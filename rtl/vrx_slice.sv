@@ -166,8 +166,8 @@ module vrx_slice (
   // Core reset
   // ------------------------------------------------------------------
   // The tiles take the raw core_rst_n and synchronize it themselves.
-  // Every register within two stages of a RAM pin register is cleared
-  // synchronously by core_rst_edge_n, so that no value that a pin
+  // The RAM clients, the arbiters and the host request are cleared
+  // synchronously by core_rst_edge_n, so that no value that a RAM pin
   // register samples moves between edges when the reset is asserted.
   vrx_reset_sync_edge u_reset_sync (
     .clk        (core_clk),
@@ -228,7 +228,7 @@ module vrx_slice (
   // ------------------------------------------------------------------
   vrx_front u_front (
     .clk             (core_clk),
-    .rst_n           (core_rst_edge_n),
+    .rst_n           (core_rst_sync_n),
     .rx_valid        (rx_valid),
     .rx_data         (rx_data),
     .frm_symbol      (frm_symbol),
