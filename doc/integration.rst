@@ -277,7 +277,11 @@ signoff`` in a fresh clone, whose stages were made from the flow files of
 commit 2c28679. Run R53 gave the same figures. The views of section 12 were
 written from R54. The tile is signed off. The top's sign-off
 is open on its die-area goal alone, which is listed in the README and in
-signoff/pending.
+signoff/pending. These are release 1.0's figures. Run R73
+(runs/r21_reset_edge_clear.rst) laid out the first form of the revised core
+reset of section 6 (commit 29fa24f) and did not sign off at the top, so no
+view was written from it. Its
+figures stand in the README.
 
 ==========================================  ============================================  ==============================
 Figure                                      R54 (both levels)                             Source

@@ -13,8 +13,8 @@ tones takes 1,536 of the 1,840 cycles of a 48 kHz symbol.
 
 <img src="doc/img/vrx_slice.png" alt="Routed top level" width="720">
 
-The picture (`make pictures PICTURE_STAGE=6_final`, run R54 at commit
-2c28679) shows the top level's final layout: four 2048x64 coefficient RAMs
+The picture (`make pictures PICTURE_STAGE=6_final`, run R73, top from the
+RTL of commit 29fa24f) shows the top level's final layout: four 2048x64 coefficient RAMs
 turned R90 at the west end with 129.3 um channels, the error and
 bit-loading RAMs along the south edge under a 160 um channel, and the six
 tiles with their 10 um channels, under the supply grid.
@@ -24,46 +24,65 @@ tiles with their 10 um channels, under the supply grid.
 | Release | Commit | Run | Verdicts |
 | --- | --- | --- | --- |
 | 1.0 | 577edd0 (first marked at 355b005) | R54 | `vrx_tile` SIGNOFF PASS 28; `vrx_slice` SIGNOFF OPEN on its die-area goal alone; own checks pass but the top's utilization |
-| 1.1 | in progress | R55 to R72 | not released: the strip tile signs off (R69); no top candidate passes its budget or is signed off yet |
+| 1.1 | not released | R73 | the core reset's clear of the RAM clients at a clock edge (specification, section 11.2): `vrx_tile` SIGNOFF PASS 28; `vrx_slice` SIGNOFF FAIL on gatesim, crossings and slack (-0.0011 ns), open on its die-area goal; mended in RTL at bcee865, not laid out |
 
-The head still builds release 1.0 by default: `make signoff` without a
-`PLAN` gives release 1.0's floorplan and RTL. Release 1.1's work is the
-plan `PLAN=strip` (specification, section 16), described under Revision
-1.1 below.
+The head builds the released floorplan by default (`make signoff` without a
+`PLAN`). The bit-sliced strip (`PLAN=strip`, specification, section 16) is a
+second plan whose top was never signed off; it is described under "The
+strip plan" below.
 
-## Release 1.0
+## Revision 1.1: the core reset at the RAMs
 
-Every figure in this section and in the targets table comes from run R54
-(runs/r19_clean_build.rst): one `make -k -j2 NUM_CORES=8 signoff` in a
-fresh clone, begun in an empty build folder at commit 361f371. Commit
-2c28679 was pulled into the clone before the top's fourth ECO stage began.
-It changes only that stage's script and settings and documents, so every
-stage of R54 was made from the flow files of commit 2c28679. R54 gave the
-same netlists, DEF files and sign-off figures as R53, which reached them in
-steps in one folder. The head's released plan differs from commit 2c28679
-in the fourth ECO stage's hold repair (R65) and in the top's ECO passes,
-which now buffer a weak driver of over 0.8 ns of slew on a setup miss
-(flow/vrx_slice/eco.cfg), neither of them signed off on the released
-plan, and in reports and checks that change no cell (the detour listing,
-the strict antenna deck, the strip plan's options). runs/signoff.csv now
-holds the strip tile's figures for `vrx_tile` (R69), so at the head the
-released plan's tile fails sign-off's record check; the file at 577edd0
-holds release 1.0's.
+A core reset asserted just before an edge could clear the registers behind
+a RAM pin register before the edge and the pin register's enable only after
+it, so a RAM could take a whole write of a wrong word. In revision 1.1 the
+RAM clients, the arbiters, the register file, the handshake's core side and
+the host request are cleared synchronously by `core_rst_edge_n`, a copy of
+the reset synchronizer's second stage that moves only at clock edges, and
+the capture registers have no reset. `make ram-fanin`
+(scripts/ram_fanin/ram_fanin.py) checks the top's synthesized netlist: no
+register with a live asynchronous clear or set drives a RAM pin register or
+feeds one through gates. It failed on the netlist of 2ff6f54 (420 sources)
+and passes since. Shift mode's hold exception on the core reset now rests
+on a stated test rule (integration notes, sections 5 and 6).
 
-- **`vrx_tile` is signed off**: SIGNOFF PASS with all 28 checks in R54 (and
-  in R53). Setup +0.092 ns, hold +0.018 ns, with 652 link diodes and
-  one ECO pass since R43. `signoff run --release -j 4` on R53's tile also
-  gave SIGNOFF PASS 28.
-- **`vrx_slice`**: `SIGNOFF OPEN vrx_slice (not signed off): 29 passed;
-  open: goals` in R54 (and in R53). Every check passed except the die-area
-  goal, which is on the pending list. Setup +0.353 ns, hold +0.0009 ns, 0 router
-  violations, DRC and LVS clean, no antenna net, IR drop 0.306%.
-- **Own checks**: all passed in R54 except the top's utilization, which is
-  on the pending list. Flat timing with the six tiles in place gave setup
-  +0.092 ns and hold +0.001 ns, with core clock skew of 0.727 ns.
-  `make view-check` passed on the hand-off views.
+Every figure below comes from run R73 (runs/r21_reset_edge_clear.rst), a
+clean build in a fresh clone: the tile from the tile files of 2ff6f54
+(unchanged since), the top from the RTL of 29fa24f with the flow of
+dd54edc. R73 found two faults of 29fa24f's RTL, which commit bcee865
+mends; the head's RTL is bcee865's and has not been laid out.
 
-## Revision 1.1
+- **`vrx_tile` is signed off**: SIGNOFF PASS with all 28 checks in R73,
+  setup +0.092 ns, hold +0.018 ns, the same figures as release 1.0.
+- **`vrx_slice`**: `SIGNOFF FAIL vrx_slice (not signed off): 25 passed;
+  failed: gatesim, crossings, slack; open: goals`. Setup +0.903 ns, hold
+  +0.0656 ns, 0 router violations, DRC and LVS clean, no antenna net, IR
+  drop 0.309%.
+  - slack: recovery -0.0011 ns on `ahb_hresetn` into the core side's link
+    reset synchronizer. Its input buffer stood 683 um from the pin; the
+    fourth ECO stage now moves such a buffer to its pin, which took the
+    path from -0.188 ns to -0.0011 ns.
+  - crossings: the edge-timed copy sampled the synchronizer's first stage,
+    which must feed its second stage alone. At bcee865 it samples the
+    second stage, and the RAM clients start one edge later.
+  - gatesim: from one random start in four (seed 1) tile 1's schedule
+    assertion fired at the first edge, because the front end, cleared by
+    the edge-timed reset only at the second edge, gave a random sample
+    valid. At bcee865 the front end keeps its asynchronous reset.
+  - Probes of bcee865 with the floorplanned top standing in for the final
+    database passed crossings (7 of 7) and gatesim (24 of 24).
+- **Own checks**: scan shift, the four-state check, the RAM fan-in check,
+  the tile links and channels, the IR sum and the macro cells pass. The
+  top's utilization (23.0% placed) stays on the pending list. Flat timing
+  fails: core clock skew 1.225 ns over 0.8 ns (R54: 0.727 ns), from an
+  aligner register at the east end on a cloned branch of `clk_west3`, and
+  the setup miss above. The hand-off views were not written from R73.
+
+Release 1.0 (R54, runs/r19_clean_build.rst) signed off the tile with the
+same figures, and its top passed every check but the die-area goal:
+setup +0.353 ns (recovery), hold +0.0009 ns, flat skew 0.727 ns.
+
+## The strip plan
 
 The second plan puts the top on an outline within the die-area goal and
 slices the RAM strip by bit (specification, section 16, `make PLAN=strip`).
@@ -80,9 +99,8 @@ Done and measured:
   hold +0.018 ns, die area 470,880 um2, its pins in the coefficient RAMs'
   bit windows three tracks apart (views/vrx_tile_strip.pins). The ECO
   stage now buffers weak drivers on the setup misses (R55's `a22oi_1` on
-  112 fF at 1.46 ns of slew). runs/signoff.csv holds these figures for
-  `vrx_tile`; release 1.0's tile figures stay in the file at 577edd0, so a
-  plain `make signoff` at the head fails the tile's record check.
+  112 fF at 1.46 ns of slew). runs/signoff.csv holds the released
+  tile's figures, so the strip tile's record check fails against it.
 - Each RAM bit's capture and pin registers, with their selects, stand in
   the bit's window, fixed by the floorplan stage for the global placer.
 - The plan's RTL launches every RAM pin register on the falling edge, lets
@@ -143,25 +161,18 @@ Open:
   of a coefficient RAM only in stream mode, which takes the register write
   data directly. The bench is locked, so the miss stands.
 
-## Open items of release 1.0
+## Open items
 
 The top's open items (signoff/pending gives each with its run and commit):
 
 | Item | Best figure | Run | Cause |
 | --- | --- | --- | --- |
-| Die area (goal) | 6,825,085 um2 against at most 5,885,000 um2 | R54 | The channels were widened until the top routed. Three floorplans at 5,883,018 um2 (R35 to R37, runs/r13_floorplan.rst) overflowed the global route. At their demand the four RAM channels need about 65 um more width than the goal leaves, so the goal needs less traffic between the south channel and the RAM channels, not another division of the same width |
-| Utilization | 22.1% placed, 27.6% at sign-off, against 52% | R54 | The same outline |
-
-- The top's hold slack is +0.0009 ns at the fast corner in both modes
-  (`_21631_/Q` to `_23949_/SCD`, a scan data input). Before the fourth
-  stage's fix it was +0.0058 ns on another scan input. The capturing
-  register hangs on the AHB register clock tree, whose root the fourth
-  stage cloned, and that stage repaired no hold. The path passes with less
-  than 1 ps to spare beyond the 50 ps hold uncertainty. The stage now ends
-  with a bounded hold repair on its own extraction: on a copy of R54's third
-  pass it put in 17 hold cells and gave +0.0190 ns of hold and +0.400 ns of
-  setup, with 0 router violations (R65, runs/r20_bit_sliced_strip.rst). That
-  result was not signed off, so the release's figure stays R54's.
+| Die area (goal) | 6,825,085 um2 against at most 5,885,000 um2 | R54, R73 | The channels were widened until the top routed. Three floorplans at 5,883,018 um2 (R35 to R37, runs/r13_floorplan.rst) overflowed the global route. At their demand the four RAM channels need about 65 um more width than the goal leaves, so the goal needs less traffic between the south channel and the RAM channels, not another division of the same width |
+| Utilization | 23.0% placed against 52% (R54: 22.1%) | R73 | The same outline |
+| gatesim | 0 of 24 items, each failing from one random start of four | R73 | The front end's sample valid was random until the edge-timed clear acted; mended at bcee865, not laid out |
+| crossings | 6 of 7 | R73 | The edge-timed copy tapped the synchronizer's first stage; mended at bcee865, not laid out |
+| Slack | recovery -0.0011 ns, `ahb_hresetn` into the core link reset synchronizer | R73 | One core period after the 9 ns input delay and the AHB clock's mean latency; the fourth stage moved the input buffer to its pin, and the gates behind it were not sized |
+| Flat timing | core clock skew 1.225 ns against 0.8 ns, setup -0.001 ns | R73 | An aligner register at the east end on a cloned branch of `clk_west3`; not traced further |
 
 Weaknesses that sign-off does not judge, found by the runs named:
 
@@ -191,39 +202,38 @@ Weaknesses that sign-off does not judge, found by the runs named:
   out to the channel between `cof_ram3` and the first tile) and 12 in the
   tile; the stage stops only when the check cannot run.
 
-runs/README.rst lists every run; runs/r19_clean_build.rst holds R49 to R54.
+runs/README.rst lists every run; runs/r19_clean_build.rst holds R49 to R54 and runs/r21_reset_edge_clear.rst R73.
 doc/integration.rst gives chip integration the block's pins, clocks, resets,
 supplies, keep-outs and views.
 
 ## Targets and measured results
 
-Every row comes from R54 (flow files of commit 2c28679), unless it names
-another run. R53 gave the same figures. These are release 1.0's; the strip
-tile's sign-off figures (R69) stand under Revision 1.1 above and in
-runs/signoff.csv.
+Every row comes from R73 (tile from the files of 2ff6f54, top from the RTL
+of 29fa24f with the flow of dd54edc), unless it names another run. R73's
+top is not signed off (see Revision 1.1).
 
 | Target | Limit | Tile | Top | Source |
 | --- | --- | --- | --- | --- |
-| Setup at the slow corner, func | slack >= 0 at 11.322 ns | +0.092 ns | +0.353 ns (recovery; setup +0.888 ns) | sign-off |
-| Hold at the fast corner, both modes | slack >= 0 | +0.018 ns | +0.0009 ns | sign-off |
-| Scan shift at 25 MHz | slack >= 0 | setup +1.036 ns, hold +0.018 ns | setup +16.576 ns, hold +0.0009 ns | sign-off |
+| Setup at the slow corner, func | slack >= 0 at 11.322 ns | +0.092 ns | -0.0011 ns (recovery, 2 endpoints; setup +0.903 ns) | sign-off |
+| Hold at the fast corner, both modes | slack >= 0 | +0.018 ns | +0.0656 ns | sign-off |
+| Scan shift at 25 MHz | slack >= 0 | setup +1.036 ns (R54), hold +0.018 ns | setup +18.253 ns, hold +0.0656 ns | sign-off |
 | Scan chains in simulation | every chain shifts | 8 of 8 | 9 of 9 | own scan-shift check |
-| Slew, load and fanout | no pin over the Liberty limits | none | none (worst load 284.9 fF of 300) | sign-off |
-| Utilization | tile 58%, top 52% | 57.6% placed, 66.0% at sign-off | 22.1% placed, 27.6% at sign-off | own utilization check |
+| Slew, load and fanout | no pin over the Liberty limits | none | none (worst load 283 fF of 300) | sign-off |
+| Utilization | tile 58%, top 52% | 57.6% placed | 23.0% placed | own utilization check |
 | Die area (goal) | tile <= 480,000 um2, top <= 5,885,000 um2 | 470,880 um2 | 6,825,085 um2 | sign-off |
 | Outline | about 5:1 | 470.88 x 1,000 um | 6,029.76 x 1,131.90 um, 5.3:1 | sign-off |
 | Channels between tiles | at most 20 um |  | 10.08 um, no cells | own layout checks |
-| Core clock skew and insertion, flat | 0.8 ns, 4.6 ns | 0.416 ns in the tile | flat 0.727 ns at slow, 0.329 ns at fast; insertion at most 3.757 ns | sign-off (tile), own flat timing |
-| Flat setup and hold, six tiles in place | slack >= 0 |  | setup +0.092 ns, hold +0.001 ns | own flat timing |
-| Clock slew | 150 ps at the typical corner | 87.9 ps | 92.2 ps | sign-off |
-| Static IR drop | 3% for both levels | 0.051% | 0.306%; 0.353% summed over both levels | sign-off, own IR sum |
-| Power, typical corner | (reported) | 13.23 mW | 142.02 mW over the four bands of `workload`, 111.2 mW in the RAMs | sign-off |
-| Antennas | none over the ratio | none; none in the strict deck | none; in the strict deck 1 gate over 220, inside `err_ram0` (see the weaknesses) | sign-off, `make tile-antenna`, `make slice-antenna` |
+| Core clock skew and insertion, flat | 0.8 ns, 4.6 ns | 0.416 ns in the tile (R54) | flat 1.225 ns at slow, 0.505 ns at fast; insertion at most 3.629 ns | sign-off (tile), own flat timing |
+| Flat setup and hold, six tiles in place | slack >= 0 |  | setup -0.001 ns, hold +0.028 ns | own flat timing |
+| Clock slew | 150 ps at the typical corner | 87.9 ps (R54) | 70.2 ps | sign-off |
+| Static IR drop | 3% for both levels | 0.051% | 0.309%; 0.356% summed over both levels | sign-off, own IR sum |
+| Power, typical corner | (reported) | 13.23 mW | 142.76 mW over the four bands of `workload` | sign-off |
+| Antennas | none over the ratio | none | none (the strict deck was not run on R73) | sign-off |
 | DRC and LVS | no violation | clean, extra rules included | clean (the kit's extra rules are not run at this size) | sign-off |
 | Decision hop | at most 7 cycles | 5 |  | tile bench |
 | Samples in to all decisions out | at most 48 cycles |  | 47 | top bench |
 | Band | 1,536 cycles |  | 1,536 | top bench |
-| Cells (estimate) | 16,000 a tile, 15,000 in the top, 111,000 in all | 15,059 at synthesis, 20,288 placed | 14,042 at synthesis, 24,134 placed | sign-off |
+| Cells (estimate) | 16,000 a tile, 15,000 in the top, 111,000 in all | 15,059 at synthesis | 15,322 at synthesis, 21,851 placed | sign-off, own utilization check |
 
 ## Layout of the repository
 
@@ -236,7 +246,7 @@ runs/signoff.csv.
 | tests/cases/ | Vectors and bad inputs written by the project (generated files name their generator) |
 | constraints/ | SDC by level and mode |
 | flow/ | Synthesis, floorplan, pins, macros, power grid, scan, placement, clock tree, routing, ECO, finishing and hand-off stages |
-| scripts/ | The project's own checks (floorplan, layout, flat timing, IR sum, scan shift, four-state reset, hand-off views, cut lines, route detours) |
+| scripts/ | The project's own checks (floorplan, layout, flat timing, IR sum, scan shift, four-state reset, RAM pin fan-in, hand-off views, cut lines, route detours) |
 | signoff/ | Sign-off configurations, the locked limits and the pending list |
 | views/ | Pin orders of both levels, written by their generators |
 | runs/ | Table and records of implementation runs |
@@ -266,8 +276,9 @@ buffers that stand far from their registers, and route the changed nets
 again; the second and third also add antenna diodes in bounded rounds. A
 fourth stage (flow/eco_limits.tcl, `make slice-eco4`) clones drivers over
 the fanout limit, buffers each net with a pin within 5% of its slew or
-capacitance limit, and ends with a hold repair of at most 0.2% of the cells
-on its own extraction.
+capacitance limit, moves the input buffer of a setup miss from an input port
+beside its port, and ends with a hold repair of at most 0.2% of the cells on
+its own extraction.
 `PLAN=strip` builds the second plan (specification, section 16) in the
 same build folder: each stage reads the plan's strip.cfg after its own
 settings, the top is synthesized from copies of rtl/ with
@@ -299,6 +310,7 @@ design and bench checks on the strip plan's patched RTL (`make
 strip-bench`); the tile flow
 through global placement and scan stitching with its constraint checks; the
 early sign-off of both levels; the floorplan and scan check; the scan shift and
-isolation simulation of the placed tile; the four-state reset check; and the
-self-test of every check that the project writes. `.ci/run` installs the
+isolation simulation of the placed tile; the four-state reset check; the
+RAM pin fan-in check on the top's synthesis netlist; and the self-test of
+every check that the project writes. `.ci/run` installs the
 Python packages and calls `make ci`.
