@@ -200,3 +200,13 @@ crossings 7 of 7 and gatesim 24 of 24. The top bench (16 of 16, band 1,536,
 latency 47), coverage, ``make ram-fanin`` and the strip plan's bench pass
 on it. It is not laid out, and R73's slack and skew misses were not worked
 on with it.
+
+R74, the top at bcee865, was started in R73's clone at 20:23, with the
+tile's stages kept by their stamps (R73's top databases were copied aside
+first). Synthesis gave 14,997 cells, 339 fewer than R73, since the front
+end's synchronous clear is gone. The tree stage read setup -0.16 ns (TNS
+-0.32 ns) and hold +0.04 ns with 1,937 hold cells, and the global route
+setup 0.00 ns and hold -0.16 ns, with no congestion report and 33 nets
+listed as detours. Its detailed route had not ended when this record was
+written, and the run has no ECO pass or sign-off.
+

@@ -70,7 +70,9 @@ mends; the head's RTL is bcee865's and has not been laid out.
     the edge-timed reset only at the second edge, gave a random sample
     valid. At bcee865 the front end keeps its asynchronous reset.
   - Probes of bcee865 with the floorplanned top standing in for the final
-    database passed crossings (7 of 7) and gatesim (24 of 24).
+    database passed crossings (7 of 7) and gatesim (24 of 24). Its layout,
+    R74, reached the global route (setup 0.00 ns, hold -0.16 ns before the
+    ECO passes) and has no detailed route or sign-off.
 - **Own checks**: scan shift, the four-state check, the RAM fan-in check,
   the tile links and channels, the IR sum and the macro cells pass. The
   top's utilization (23.0% placed) stays on the pending list. Flat timing
