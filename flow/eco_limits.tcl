@@ -13,6 +13,8 @@
 #   (ECO_LIMIT_MARGIN, percent of the limit) gets one buffer
 #   (ECO_LIMIT_BUFFER) at its driver, which then drives all of its loads
 #   (insert_buffer appends a number to the names it is given);
+# - with ECO_CLOCK_ROOT_MOVE, a clock's root buffer far from its input port
+#   is moved beside the port;
 # - with ECO_PORT_BUFFER_MOVE, the input buffer of a setup miss from an
 #   input port is moved beside its port.
 # The new cells are legalised with every other cell locked, the changed nets
@@ -201,6 +203,44 @@ foreach name $limit_nets {
         -buffer_name eco_limit_$added -net_name eco_limit_net_$added
     lappend touched $name
     puts "eco_limits: $name buffered at its driver ([llength $pins] loads)"
+}
+
+# -----------------------------------------------------------------------------
+# Clock root buffers at their ports
+# -----------------------------------------------------------------------------
+# The tree builder puts a clock's root buffer at the centre of its tree, so
+# the chip's driver carries the wire from the port. In R74 that was the AHB
+# clock, whose root stood 1,075 um from its pin. A root buffer further from
+# its port than ECO_CLOCK_ROOT_MOVE (um, 0 for none) is moved beside the
+# port. Every sink of the clock gains the same delay, and only the inputs
+# timed against the clock's mean arrival and held to the core period at
+# the crossing (ahb_hresetn) see it.
+if {[setting ECO_CLOCK_ROOT_MOVE] > 0} {
+    set core [$block getCoreArea]
+    set limit [expr {[setting ECO_CLOCK_ROOT_MOVE] * [$block getDbUnitsPerMicron]}]
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$port getIoType] ne "INPUT"} continue
+        set loads [$net getITerms]
+        if {[llength $loads] != 1} continue
+        set root [[lindex $loads 0] getInst]
+        if {![string match sg13g2_buf_* [[$root getMaster] getName]]} continue
+        set box [$port getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+        lassign [$root getLocation] old_x old_y
+        if {abs($old_x - $x) + abs($old_y - $y) <= $limit} continue
+        $root setLocation $x $y
+        $root setPlacementStatus PLACED
+        dict unset old_cells [$root getName]
+        foreach iterm [$root getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend touched [[$iterm getNet] getName]
+            }
+        }
+        puts "eco_limits: clock root [$root getName] of port [$port getName] moved from\
+              ([expr {$old_x / 1000.0}], [expr {$old_y / 1000.0}]) um to its port"
+    }
 }
 
 # -----------------------------------------------------------------------------
