@@ -733,7 +733,11 @@ insertion is read from its routed views. Skew across the block must stay within 
 insertion delay within 4.6 ns. ``ahb_clk`` has a local tree from its port.
 Its registers spread over about 1.4 mm, so each leaf buffer is placed at the
 centre of its registers, and a register further than 60 um from its leaf's
-cluster is moved to the nearest leaf with room. No clock net drives more
+cluster is moved to the nearest leaf with room. The tree builder puts the
+root buffer at the centre of the tree, over 1 mm from the pin, so the last
+ECO stage moves it beside the pin. Otherwise the chip's driver carries that
+wire, and the AHB latency that ``ahb_hresetn`` is timed against grows by
+about 0.7 ns. No clock net drives more
 than 8 loads.
 
 The tile uses Metal1 rails, Metal4 vertical straps and Metal5 horizontal

@@ -278,8 +278,9 @@ buffers that stand far from their registers, and route the changed nets
 again; the second and third also add antenna diodes in bounded rounds. A
 fourth stage (flow/eco_limits.tcl, `make slice-eco4`) clones drivers over
 the fanout limit, buffers each net with a pin within 5% of its slew or
-capacitance limit, moves the input buffer of a setup miss from an input port
-beside its port, and ends with a hold repair of at most 0.2% of the cells on
+capacitance limit, moves a clock's root buffer that stands over 100 um from
+its input port and the input buffer of a setup miss from an input port
+beside their ports, and ends with a hold repair of at most 0.2% of the cells on
 its own extraction.
 `PLAN=strip` builds the second plan (specification, section 16) in the
 same build folder: each stage reads the plan's strip.cfg after its own
