@@ -13,6 +13,8 @@
 #   (ECO_LIMIT_MARGIN, percent of the limit) gets one buffer
 #   (ECO_LIMIT_BUFFER) at its driver, which then drives all of its loads
 #   (insert_buffer appends a number to the names it is given);
+# - with ECO_CLOCK_SINK_SLEW, a register clock pin over that slew gets a
+#   buffer (ECO_CLOCK_SINK_BUFFER) beside its register;
 # - with ECO_CLOCK_ROOT_MOVE, a clock's root buffer far from its input port
 #   is moved beside the port;
 # - with ECO_PORT_BUFFER_MOVE, the input buffer of a setup miss from an
@@ -99,7 +101,7 @@ proc limit_misses {option margin} {
     error "eco_limits: the $option listing does not clear the margin in 512000 pins"
 }
 
-proc driver_iterm {pin_name} {
+proc pin_iterm {pin_name} {
     set cut [string last / $pin_name]
     set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$cut - 1}]]]
     if {$cut < 0 || $inst eq "NULL"} {
@@ -120,11 +122,21 @@ set touched {}
 set limit_nets {}
 set margin [setting ECO_LIMIT_MARGIN]
 foreach miss [concat [limit_misses -max_slew $margin] [limit_misses -max_capacitance $margin]] {
-    set net [[driver_iterm [lindex $miss 0]] getNet]
+    set net [[pin_iterm [lindex $miss 0]] getNet]
     if {$net ne "NULL" && [$net getName] ni $limit_nets} {
         lappend limit_nets [$net getName]
     }
 }
+# Register clock pins with a slow edge, read before any edit too
+set slow_sinks {}
+if {[setting ECO_CLOCK_SINK_SLEW] > 0} {
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > [setting ECO_CLOCK_SINK_SLEW]} {
+            lappend slow_sinks [get_full_name $pin]
+        }
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Fanout
 # -----------------------------------------------------------------------------
@@ -133,7 +145,7 @@ set fanout_misses [limit_misses -max_fanout 0]
 puts "eco_limits: [llength $fanout_misses] drivers over the fanout limit"
 foreach miss $fanout_misses {
     lassign $miss pin_name limit fanout
-    set driver [driver_iterm $pin_name]
+    set driver [pin_iterm $pin_name]
     if {![$driver isOutputSignal]} {
         error "eco_limits: the fanout miss $pin_name is not an output"
     }
@@ -203,6 +215,31 @@ foreach name $limit_nets {
         -buffer_name eco_limit_$added -net_name eco_limit_net_$added
     lappend touched $name
     puts "eco_limits: $name buffered at its driver ([llength $pins] loads)"
+}
+
+# -----------------------------------------------------------------------------
+# Clock sinks with slow edges
+# -----------------------------------------------------------------------------
+# The global router can detour a clock leaf net around a crowded region. In
+# R74 it took the AHB leaf of _26521_ over 2,110 um for a half-perimeter of
+# 368 um, and that register's clock edge read 0.45 ns at the slow corner
+# (386 ps at the typical one, where sign-off allows 150 ps). Such a register
+# gets a buffer of its own beside it, so its edge no longer comes straight
+# off the long wire.
+puts "eco_limits: [llength $slow_sinks] register clock pins over [setting ECO_CLOCK_SINK_SLEW] ns of slew"
+set sink_buffers 0
+foreach name $slow_sinks {
+    set iterm [pin_iterm $name]
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    incr sink_buffers
+    insert_buffer -buffer_cell [setting ECO_CLOCK_SINK_BUFFER] -load_pins [get_pins $name] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_clock_sink_$sink_buffers -net_name eco_clock_sink_net_$sink_buffers
+    set sink_net [$iterm getNet]
+    $sink_net setSigType CLOCK
+    lappend touched [$net getName] [$sink_net getName]
+    puts "eco_limits: $name buffered beside its register ([format %.3f [get_property [get_pins $name] slew_max]] ns before)"
 }
 
 # -----------------------------------------------------------------------------
