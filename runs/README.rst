@@ -173,7 +173,11 @@ record of each run that decided something follows the table.
    R73  29fa24f       vrx_slice   ECO           -0.188     n/a      +0.054    n/a          0          n/a          Third pass; ahb_hresetn recovery
    R73  dd54edc       vrx_slice   sign-off      -0.0011    -0.0017  +0.0656   0            0          454,429 um2  FAIL: gatesim, crossings, slack
    R74  092ee73       vrx_slice   clock tree    -0.16      -0.32    +0.04     n/a          n/a        n/a          RTL of bcee865; 1,937 hold cells
-   R74  092ee73       vrx_slice   global route  0.00       0.00     -0.16     0            n/a        n/a          Detailed route not finished
+   R74  092ee73       vrx_slice   global route  0.00       0.00     -0.16     0            n/a        n/a          33 nets listed as detours
+   R74  50f1125       vrx_slice   detail route  n/a        n/a      n/a       n/a          0          n/a          Restarted from the global route; 58 min
+   R74  50f1125       vrx_slice   ECO           -0.538     -1.1     +0.080    n/a          0          n/a          First pass; ahb_hresetn recovery; 68 min
+   R74  50f1125       vrx_slice   ECO           -0.546     n/a      +0.080    n/a          0          n/a          Third pass; 22 nets in 2 min
+   R74  6fa1467       vrx_slice   ECO           0.00       0.00     +0.06     n/a          0          n/a          Fourth stage; AHB clock root to its pin
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
@@ -199,4 +203,5 @@ Records
 - r18_sixth_pass.rst: a third ECO pass (R44), and the one-row-pad grid over the turned RAMs with long nets split in the ECO stage (R45)
 - r19_clean_build.rst: clean builds (R49 to R52, R54), the stage for limit misses after the ECO passes, the tile's link diodes with its ECO pass, the top's sign-off with the stage's margin (R53), and the strict antenna deck on R54 with the RAM-tie trials
 - r20_bit_sliced_strip.rst: the bit-sliced RAM strip on the goal's outline: the tile with its pins by bit windows (R55, R68, R69, signed off in R69) and top candidates judged by the cut-line budget and the trial route, through the tree and the global route (R56 to R64, R66, R67, R70 to R72), R67's and R72's detailed routes and first ECO passes, and the fourth ECO stage's hold repair on R54 (R65)
-- r21_reset_edge_clear.rst: the RAM clients cleared at a clock edge, the RAM pin fan-in check, and the clean build R73 of both levels with its sign-off, and R74 (the mended RTL) to its global route
+- r21_reset_edge_clear.rst: the RAM clients cleared at a clock edge, the RAM pin fan-in check, and the clean build R73 of both levels with its sign-off
+- r22_revision_layout.rst: the layout of revision 1.1 (R74) with the AHB clock's root buffer moved to its pin, and its sign-off

@@ -207,6 +207,5 @@ first). Synthesis gave 14,997 cells, 339 fewer than R73, since the front
 end's synchronous clear is gone. The tree stage read setup -0.16 ns (TNS
 -0.32 ns) and hold +0.04 ns with 1,937 hold cells, and the global route
 setup 0.00 ns and hold -0.16 ns, with no congestion report and 33 nets
-listed as detours. Its detailed route had not ended when this record was
-written, and the run has no ECO pass or sign-off.
+listed as detours. The rest of R74 is in r22_revision_layout.rst.
 
