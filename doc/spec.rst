@@ -737,7 +737,9 @@ cluster is moved to the nearest leaf with room. The tree builder puts the
 root buffer at the centre of the tree, over 1 mm from the pin, so the last
 ECO stage moves it beside the pin. Otherwise the chip's driver carries that
 wire, and the AHB latency that ``ahb_hresetn`` is timed against grows by
-about 0.7 ns. No clock net drives more
+about 0.7 ns. After routing, a register whose clock pin reads more than
+0.16 ns of slew at the slow corner, as behind a detoured leaf net, gets a
+buffer of its own beside it. No clock net drives more
 than 8 loads.
 
 The tile uses Metal1 rails, Metal4 vertical straps and Metal5 horizontal

@@ -178,6 +178,10 @@ record of each run that decided something follows the table.
    R74  50f1125       vrx_slice   ECO           -0.538     -1.1     +0.080    n/a          0          n/a          First pass; ahb_hresetn recovery; 68 min
    R74  50f1125       vrx_slice   ECO           -0.546     n/a      +0.080    n/a          0          n/a          Third pass; 22 nets in 2 min
    R74  6fa1467       vrx_slice   ECO           0.00       0.00     +0.06     n/a          0          n/a          Fourth stage; AHB clock root to its pin
+   R74  50f1125       vrx_tile    sign-off      +0.0925    0.00     +0.0179   0            0          300,555 um2  Tile of 2ff6f54; SIGNOFF PASS 27
+   R74  6fa1467       vrx_slice   sign-off      +0.606     0.00     +0.0599   0            0          447,340 um2  FAIL: clock slew 386 ps; 3 stale rows
+   R75  2cf4f1a       vrx_slice   ECO           0.00       0.00     +0.079    n/a          0          n/a          Fourth stage again; sink buffer
+   R75  2cf4f1a       vrx_slice   sign-off      +0.616     0.00     +0.0599   0            0          447,366 um2  OPEN: goals; 28 passed
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records

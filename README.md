@@ -13,18 +13,18 @@ tones takes 1,536 of the 1,840 cycles of a 48 kHz symbol.
 
 <img src="doc/img/vrx_slice.png" alt="Routed top level" width="720">
 
-The picture (`make pictures PICTURE_STAGE=6_final`, run R73, top from the
-RTL of commit 29fa24f) shows the top level's final layout: four 2048x64 coefficient RAMs
-turned R90 at the west end with 129.3 um channels, the error and
-bit-loading RAMs along the south edge under a 160 um channel, and the six
-tiles with their 10 um channels, under the supply grid.
+The picture (`make pictures PICTURE_STAGE=6_final`, run R75, top from the
+RTL of commit bcee865) shows the top level's final layout: four 2048x64
+coefficient RAMs turned R90 at the west end with 129.3 um channels, the
+error and bit-loading RAMs along the south edge under a 160 um channel, and
+the six tiles with their 10 um channels, under the supply grid.
 
 ## Releases
 
 | Release | Commit | Run | Verdicts |
 | --- | --- | --- | --- |
 | 1.0 | 577edd0 (first marked at 355b005) | R54 | `vrx_tile` SIGNOFF PASS 28; `vrx_slice` SIGNOFF OPEN on its die-area goal alone; own checks pass but the top's utilization |
-| 1.1 | not released | R73 | the core reset's clear of the RAM clients at a clock edge (specification, section 11.2): `vrx_tile` SIGNOFF PASS 28; `vrx_slice` SIGNOFF FAIL on gatesim, crossings and slack (-0.0011 ns), open on its die-area goal; mended in RTL at bcee865, not laid out |
+| 1.1 | 2cf4f1a | R74, R75 | the core reset's clear of the RAM clients at a clock edge (specification, section 11.2): `vrx_tile` SIGNOFF PASS; `vrx_slice` SIGNOFF OPEN on its die-area goal alone (28 passed); own checks pass but the top's utilization |
 
 The head builds the released floorplan by default (`make signoff` without a
 `PLAN`). The bit-sliced strip (`PLAN=strip`, specification, section 16) is a
@@ -46,39 +46,48 @@ feeds one through gates. It failed on the netlist of 2ff6f54 (420 sources)
 and passes since. Shift mode's hold exception on the core reset now rests
 on a stated test rule (integration notes, sections 5 and 6).
 
-Every figure below comes from run R73 (runs/r21_reset_edge_clear.rst), a
-clean build in a fresh clone: the tile from the tile files of 2ff6f54
-(unchanged since), the top from the RTL of 29fa24f with the flow of
-dd54edc. R73 found two faults of 29fa24f's RTL, which commit bcee865
-mends; the head's RTL is bcee865's and has not been laid out.
+Every figure below comes from runs R74 and R75 (runs/r22_revision_layout.rst),
+a clean build in a fresh clone. The tile's files are unchanged since
+2ff6f54, so its stages were kept and only its sign-off and hand-off were
+run again. The top was laid out from the RTL of bcee865 (R74) and its
+fourth ECO stage was run again at 2cf4f1a (R75); the figures of the top
+are R75's.
 
-- **`vrx_tile` is signed off**: SIGNOFF PASS with all 28 checks in R73,
+- **`vrx_tile` is signed off**: SIGNOFF PASS in R74 with every check
+  passed (the lock comparison does not apply in a stand-alone clone),
   setup +0.092 ns, hold +0.018 ns, the same figures as release 1.0.
-- **`vrx_slice`**: `SIGNOFF FAIL vrx_slice (not signed off): 25 passed;
-  failed: gatesim, crossings, slack; open: goals`. Setup +0.903 ns, hold
-  +0.0656 ns, 0 router violations, DRC and LVS clean, no antenna net, IR
-  drop 0.309%.
-  - slack: recovery -0.0011 ns on `ahb_hresetn` into the core side's link
-    reset synchronizer. Its input buffer stood 683 um from the pin; the
-    fourth ECO stage now moves such a buffer to its pin, which took the
-    path from -0.188 ns to -0.0011 ns.
-  - crossings: the edge-timed copy sampled the synchronizer's first stage,
-    which must feed its second stage alone. At bcee865 it samples the
-    second stage, and the RAM clients start one edge later.
-  - gatesim: from one random start in four (seed 1) tile 1's schedule
-    assertion fired at the first edge, because the front end, cleared by
-    the edge-timed reset only at the second edge, gave a random sample
-    valid. At bcee865 the front end keeps its asynchronous reset.
-  - Probes of bcee865 with the floorplanned top standing in for the final
-    database passed crossings (7 of 7) and gatesim (24 of 24). Its layout,
-    R74, reached the global route (setup 0.00 ns, hold -0.16 ns before the
-    ECO passes) and has no detailed route or sign-off.
-- **Own checks**: scan shift, the four-state check, the RAM fan-in check,
-  the tile links and channels, the IR sum and the macro cells pass. The
-  top's utilization (23.0% placed) stays on the pending list. Flat timing
-  fails: core clock skew 1.225 ns over 0.8 ns (R54: 0.727 ns), from an
-  aligner register at the east end on a cloned branch of `clk_west3`, and
-  the setup miss above. The hand-off views were not written from R73.
+- **`vrx_slice`**: `SIGNOFF OPEN vrx_slice (not signed off): 28 passed;
+  open: goals`. Setup +0.616 ns at the slow corner (recovery from `ahb_hresetn`; register setup +0.786 ns), hold
+  +0.0599 ns at the fast corner, 0 router violations, DRC and LVS clean,
+  no antenna net, IR drop 0.317%, clock slew 84.4 ps.
+- **Own checks**: scan shift of both levels, the four-state check, the RAM
+  fan-in check, the tile links and channels, the IR sum (0.364% VDD)
+  and the macro cells pass, and so does flat timing (core clock skew
+  0.592 ns at the slow corner, setup +0.092 ns, hold
+  +0.028 ns). The top's utilization (22.7% placed) stays on
+  the pending list.
+
+Three changes of the flow came with this layout, all in the fourth ECO
+stage (flow/eco_limits.tcl):
+
+- The AHB clock's root buffer, which the tree builder put at the centre of
+  its tree 1,075 um from the pin, is moved beside the pin. The AHB latency
+  at the slow corner fell from 1.65 ns to about 0.96 ns, and `ahb_hresetn`,
+  held to one core period into the core side's link reset synchronizer,
+  went from -0.0011 ns (R73) to +0.616 ns.
+- The input buffer of a setup miss from a port is moved to its port
+  (since dd54edc).
+- A register clock pin over 0.16 ns of slew at the slow corner gets a buffer
+  beside it. R74's global route detoured one AHB leaf net to 2,110 um for a
+  half-perimeter of 368 um, and its far register read 386 ps at the typical
+  corner against 150 ps, the one failure of R74's sign-off besides the
+  stale pending rows.
+
+R73's flat skew of 1.225 ns came from one aligner register on a copy of a
+`clk_west3` tap buffer that R73's global-route repair had cloned. R74's
+global route cloned no clock buffer, and its flat skew is
+0.592 ns. The repair's sequence still allows cloning, so
+flat timing is what guards against it.
 
 Release 1.0 (R54, runs/r19_clean_build.rst) signed off the tile with the
 same figures, and its top passed every check but the die-area goal:
@@ -169,12 +178,8 @@ The top's open items (signoff/pending gives each with its run and commit):
 
 | Item | Best figure | Run | Cause |
 | --- | --- | --- | --- |
-| Die area (goal) | 6,825,085 um2 against at most 5,885,000 um2 | R54, R73 | The channels were widened until the top routed. Three floorplans at 5,883,018 um2 (R35 to R37, runs/r13_floorplan.rst) overflowed the global route. At their demand the four RAM channels need about 65 um more width than the goal leaves, so the goal needs less traffic between the south channel and the RAM channels, not another division of the same width |
-| Utilization | 23.0% placed against 52% (R54: 22.1%) | R73 | The same outline |
-| gatesim | 0 of 24 items, each failing from one random start of four | R73 | The front end's sample valid was random until the edge-timed clear acted; mended at bcee865, not laid out |
-| crossings | 6 of 7 | R73 | The edge-timed copy tapped the synchronizer's first stage; mended at bcee865, not laid out |
-| Slack | recovery -0.0011 ns, `ahb_hresetn` into the core link reset synchronizer | R73 | One core period after the 9 ns input delay and the AHB clock's mean latency; the fourth stage moved the input buffer to its pin, and the gates behind it were not sized |
-| Flat timing | core clock skew 1.225 ns against 0.8 ns, setup -0.001 ns | R73 | An aligner register at the east end on a cloned branch of `clk_west3`; not traced further |
+| Die area (goal) | 6,825,085 um2 against at most 5,885,000 um2 | R54, R73, R75 | The channels were widened until the top routed. Three floorplans at 5,883,018 um2 (R35 to R37, runs/r13_floorplan.rst) overflowed the global route. At their demand the four RAM channels need about 65 um more width than the goal leaves, so the goal needs less traffic between the south channel and the RAM channels, not another division of the same width |
+| Utilization | 22.7% placed against 52% (R54: 22.1%) | R75 | The same outline |
 
 Weaknesses that sign-off does not judge, found by the runs named:
 
@@ -204,38 +209,38 @@ Weaknesses that sign-off does not judge, found by the runs named:
   out to the channel between `cof_ram3` and the first tile) and 12 in the
   tile; the stage stops only when the check cannot run.
 
-runs/README.rst lists every run; runs/r19_clean_build.rst holds R49 to R54 and runs/r21_reset_edge_clear.rst R73.
+runs/README.rst lists every run; runs/r19_clean_build.rst holds R49 to R54, runs/r21_reset_edge_clear.rst R73 and runs/r22_revision_layout.rst R74 and R75.
 doc/integration.rst gives chip integration the block's pins, clocks, resets,
 supplies, keep-outs and views.
 
 ## Targets and measured results
 
-Every row comes from R73 (tile from the files of 2ff6f54, top from the RTL
-of 29fa24f with the flow of dd54edc), unless it names another run. R73's
-top is not signed off (see Revision 1.1).
+Every row comes from R74 and R75 (tile from the files of 2ff6f54, top
+from the RTL of bcee865 with the flow of 2cf4f1a), unless it names another
+run.
 
 | Target | Limit | Tile | Top | Source |
 | --- | --- | --- | --- | --- |
-| Setup at the slow corner, func | slack >= 0 at 11.322 ns | +0.092 ns | -0.0011 ns (recovery, 2 endpoints; setup +0.903 ns) | sign-off |
-| Hold at the fast corner, both modes | slack >= 0 | +0.018 ns | +0.0656 ns | sign-off |
-| Scan shift at 25 MHz | slack >= 0 | setup +1.036 ns (R54), hold +0.018 ns | setup +18.253 ns, hold +0.0656 ns | sign-off |
+| Setup at the slow corner, func | slack >= 0 at 11.322 ns | +0.092 ns | +0.616 ns (recovery; register setup +0.786 ns) | sign-off |
+| Hold at the fast corner, both modes | slack >= 0 | +0.018 ns | +0.0599 ns | sign-off |
+| Scan shift at 25 MHz | slack >= 0 | setup +1.036 ns (R54), hold +0.018 ns | setup +17.092 ns, hold +0.0599 ns | sign-off |
 | Scan chains in simulation | every chain shifts | 8 of 8 | 9 of 9 | own scan-shift check |
 | Slew, load and fanout | no pin over the Liberty limits | none | none (worst load 283 fF of 300) | sign-off |
-| Utilization | tile 58%, top 52% | 57.6% placed | 23.0% placed | own utilization check |
+| Utilization | tile 58%, top 52% | 57.6% placed | 22.7% placed | own utilization check |
 | Die area (goal) | tile <= 480,000 um2, top <= 5,885,000 um2 | 470,880 um2 | 6,825,085 um2 | sign-off |
 | Outline | about 5:1 | 470.88 x 1,000 um | 6,029.76 x 1,131.90 um, 5.3:1 | sign-off |
 | Channels between tiles | at most 20 um |  | 10.08 um, no cells | own layout checks |
-| Core clock skew and insertion, flat | 0.8 ns, 4.6 ns | 0.416 ns in the tile (R54) | flat 1.225 ns at slow, 0.505 ns at fast; insertion at most 3.629 ns | sign-off (tile), own flat timing |
-| Flat setup and hold, six tiles in place | slack >= 0 |  | setup -0.001 ns, hold +0.028 ns | own flat timing |
-| Clock slew | 150 ps at the typical corner | 87.9 ps (R54) | 70.2 ps | sign-off |
-| Static IR drop | 3% for both levels | 0.051% | 0.309%; 0.356% summed over both levels | sign-off, own IR sum |
-| Power, typical corner | (reported) | 13.23 mW | 142.76 mW over the four bands of `workload` | sign-off |
-| Antennas | none over the ratio | none | none (the strict deck was not run on R73) | sign-off |
+| Core clock skew and insertion, flat | 0.8 ns, 4.6 ns | 0.416 ns in the tile (R54) | flat 0.592 ns at slow, 0.278 ns at fast; insertion at most 3.608 ns | sign-off (tile), own flat timing |
+| Flat setup and hold, six tiles in place | slack >= 0 |  | setup +0.092 ns, hold +0.028 ns | own flat timing |
+| Clock slew | 150 ps at the typical corner | 87.9 ps (R54) | 84.4 ps | sign-off |
+| Static IR drop | 3% for both levels | 0.051% | 0.317%; 0.364% summed over both levels | sign-off, own IR sum |
+| Power, typical corner | (reported) | 13.23 mW | 142.43 mW over the four bands of `workload` | sign-off |
+| Antennas | none over the ratio | none | none (the strict deck was not run on R75) | sign-off |
 | DRC and LVS | no violation | clean, extra rules included | clean (the kit's extra rules are not run at this size) | sign-off |
 | Decision hop | at most 7 cycles | 5 |  | tile bench |
 | Samples in to all decisions out | at most 48 cycles |  | 47 | top bench |
 | Band | 1,536 cycles |  | 1,536 | top bench |
-| Cells (estimate) | 16,000 a tile, 15,000 in the top, 111,000 in all | 15,059 at synthesis | 15,322 at synthesis, 21,851 placed | sign-off, own utilization check |
+| Cells (estimate) | 16,000 a tile, 15,000 in the top, 111,000 in all | 15,059 at synthesis | 14,983 at synthesis, 21,275 placed | sign-off, own utilization check |
 
 ## Layout of the repository
 
@@ -278,9 +283,10 @@ buffers that stand far from their registers, and route the changed nets
 again; the second and third also add antenna diodes in bounded rounds. A
 fourth stage (flow/eco_limits.tcl, `make slice-eco4`) clones drivers over
 the fanout limit, buffers each net with a pin within 5% of its slew or
-capacitance limit, moves a clock's root buffer that stands over 100 um from
-its input port and the input buffer of a setup miss from an input port
-beside their ports, and ends with a hold repair of at most 0.2% of the cells on
+capacitance limit, puts a buffer beside each register whose clock pin reads
+over 0.16 ns of slew at the slow corner, moves a clock's root buffer that
+stands over 100 um from its input port and the input buffer of a setup miss
+from an input port beside their ports, and ends with a hold repair of at most 0.2% of the cells on
 its own extraction.
 `PLAN=strip` builds the second plan (specification, section 16) in the
 same build folder: each stage reads the plan's strip.cfg after its own
