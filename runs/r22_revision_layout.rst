@@ -162,7 +162,9 @@ The tile's sign-off at the same commit in the same clone gave SIGNOFF PASS
 with 27 checks passed and the lock comparison not applicable, with
 release 1.0's figures (setup +0.09247 ns, hold +0.017938 ns), so
 runs/signoff.csv is unchanged for ``vrx_tile``. The hand-off views of both
-levels were written from these runs (``make handoff``).
+levels were written from these runs (``make handoff``), and ``make
+view-check`` passed on them (23 checks, 0 failed). The top's sources.txt
+records the verdict SIGNOFF OPEN.
 
 
 
