@@ -6,6 +6,7 @@
     "rtl/vrx_reset_sync.sv",
     "rtl/vrx_reset_sync_edge.sv",
     "rtl/vrx_bit_sync.sv",
+    "rtl/vrx_bit_sync_clear.sv",
     "rtl/vrx_accum.sv",
     "rtl/vrx_ahb_slave.sv",
     "rtl/vrx_ahb_target.sv",

@@ -6,6 +6,7 @@ module vrx_ahb_target (
   input  logic        core_clk,
   input  logic        core_rst_edge_n,
   input  logic        link_rst_n,
+  input  logic        link_rst_edge_n,
   input  logic        scan_en,
   input  logic        request_toggle,
   input  logic        request_write,
@@ -25,37 +26,49 @@ module vrx_ahb_target (
   logic access;
   logic rdata_clk;
 
-  vrx_bit_sync u_request_sync (
+  // The request synchronizer, ack_toggle and access clear together at a
+  // clock edge, from the edge-timed copy of the link reset. An asynchronous
+  // clear would reach the two sides of the comparison at different times,
+  // and access could take the mismatch between them as a request.
+  vrx_bit_sync_clear u_request_sync (
     .clk      (core_clk),
-    .rst_n    (link_rst_n),
+    .clear_n  (link_rst_edge_n),
     .data_in  (request_toggle),
     .data_out (request_seen)
   );
 
-  // Take the request into one flop that only the core reset clears. An AHB
-  // reset landing on this edge then either leaves the request untaken or
-  // lets it finish in the next cycle from the held address and data.
+  // A request taken on the edge at which the link reset is seen finishes in
+  // the next cycle from the held address and data.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_edge_n) begin
+    if (!core_rst_edge_n)
       core_alive <= 1'b0;
-      access     <= 1'b0;
-    end else begin
+    else
       core_alive <= 1'b1;
-      access     <= (request_seen != ack_toggle) && !access;
-    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_edge_n || !link_rst_edge_n)
+      access <= 1'b0;
+    else
+      access <= (request_seen != ack_toggle) && !access;
   end
 
   // ------------------------------------------------------------------
   // Acknowledge and ready
   // ------------------------------------------------------------------
-  always_ff @(posedge core_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!link_rst_edge_n)
       ack_toggle <= 1'b0;
-      core_ready <= 1'b0;
-    end else begin
+    else
       ack_toggle <= ack_toggle ^ access;
+  end
+
+  // Ready drops as soon as the link reset is asserted
+  always_ff @(posedge core_clk or negedge link_rst_n) begin
+    if (!link_rst_n)
+      core_ready <= 1'b0;
+    else
       core_ready <= core_alive;
-    end
   end
 
   // Read data, held for the AHB side

@@ -45,6 +45,7 @@ module vrx_host (
   logic        link_reset_n;
   logic        ahb_link_rst_n;
   logic        core_link_rst_n;
+  logic        core_link_edge_n;
 
   logic        request_toggle;
   logic        request_write;
@@ -62,8 +63,9 @@ module vrx_host (
   // ------------------------------------------------------------------
   // Handshake resets
   // ------------------------------------------------------------------
-  // Either reset clears the handshake on both sides at once, and each side
-  // releases it on its own clock
+  // Either reset clears the handshake on both sides, and each side releases
+  // it on its own clock. The core side's request and acknowledge registers
+  // take the edge-timed copy, so that they clear at one edge.
   assign link_reset_n = ahb_hresetn && core_rst_n;
 
   vrx_reset_sync u_ahb_link_reset (
@@ -73,11 +75,12 @@ module vrx_host (
     .rst_out_n (ahb_link_rst_n)
   );
 
-  vrx_reset_sync u_core_link_reset (
-    .clk       (core_clk),
-    .rst_in_n  (link_reset_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_link_rst_n)
+  vrx_reset_sync_edge u_core_link_reset (
+    .clk        (core_clk),
+    .rst_in_n   (link_reset_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_link_rst_n),
+    .rst_edge_n (core_link_edge_n)
   );
 
   // ------------------------------------------------------------------
@@ -113,6 +116,7 @@ module vrx_host (
     .core_clk        (core_clk),
     .core_rst_edge_n (core_rst_edge_n),
     .link_rst_n      (core_link_rst_n),
+    .link_rst_edge_n (core_link_edge_n),
     .scan_en         (scan_en),
     .request_toggle  (request_toggle),
     .request_write   (request_write),
