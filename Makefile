@@ -510,14 +510,14 @@ scan-sim-selftest: $(tile_DIR)/4_place.odb
 SIGNOFF_OUT = build/signoff
 
 .PHONY: ci ci-checks model-test tile-signoff-ci slice-signoff-ci strip-bench-ci tile-early slice-early xcheck xcheck-selftest \
-    ram-fanin ram-fanin-selftest
+    link-skew link-skew-selftest ram-fanin ram-fanin-selftest
 # The top's early check reads the tile's views from its placement, so that
 # the landing checks need not route the tile.
 ci:
 	$(MAKE) -k TILE_VIEW_SOURCE=4_place ci-checks
 
 ci-checks: model-test tile-signoff-ci slice-signoff-ci strip-bench-ci ci-flow tile-early slice-early xcheck xcheck-selftest \
-    ram-fanin ram-fanin-selftest \
+    link-skew link-skew-selftest ram-fanin ram-fanin-selftest \
     tile-scan-sim scan-sim-selftest layout-checks-selftest flat-selftest view-check-selftest
 
 model-test:
@@ -544,6 +544,14 @@ xcheck: $(tile_DIR)/1_synth.v $(slice_DIR)/1_synth.v
 
 xcheck-selftest: $(tile_DIR)/1_synth.v $(slice_DIR)/1_synth.v
 	$(PYTHON) scripts/xcheck/xcheck.py --selftest
+
+# An AHB reset just before a core_clk edge, with the core side's
+# asynchronous link clears skewed, must not repeat the last register write
+link-skew: $(tile_DIR)/1_synth.v $(slice_DIR)/1_synth.v
+	$(PYTHON) scripts/link_skew/link_skew.py --slice-netlist $(slice_DIR)/1_synth.v --tile-netlist $(tile_DIR)/1_synth.v
+
+link-skew-selftest: $(tile_DIR)/1_synth.v $(slice_DIR)/1_synth.v
+	$(PYTHON) scripts/link_skew/link_skew.py --selftest --slice-netlist $(slice_DIR)/1_synth.v --tile-netlist $(tile_DIR)/1_synth.v
 
 # No register with an asynchronous clear may feed a RAM pin register
 ram-fanin: $(slice_DIR)/1_synth.v
@@ -695,7 +703,7 @@ slice-signoff: slice-gds tile-signoff
 	signoff run $(SLICE_TOML) --out $(SIGNOFF_OUT)/vrx_slice
 
 own-checks:
-	$(MAKE) -k own-layout-checks flat-timing ir-total clock-slew tile-scan-sim slice-scan-sim xcheck ram-fanin
+	$(MAKE) -k own-layout-checks flat-timing ir-total clock-slew tile-scan-sim slice-scan-sim xcheck link-skew ram-fanin
 
 # -----------------------------------------------------------------------------
 # Pictures for the documents

@@ -30,8 +30,9 @@ DR-4   Slot skews of 5 and 7 cycles pair results of different      high      Eve
        tones in an aligner built on whole tone periods                       depths 5 to 0, error tone index from the cadence    random data on every mode and tone
 DR-5   12-bit errors summed into 12-bit sums saturate at the       medium    8-bit error slots (14-bit error rounded by 6),      ``vrx_slice_tb +test=saturate`` (16 sync symbols at
        second sync symbol                                                    12-bit sums, 16 sync symbols fit                    full scale unsaturated, the 17th saturates)
-DR-6   A one-domain reset replays or half-completes an AHB         high      Handshake registers clear under either reset,       ``vrx_slice_tb +test=ahb_reset``, ``+test=core_reset``
-       transfer                                                              transfers start only with core-ready                and ``+test=reset_sweep``
+DR-6   A one-domain reset replays or half-completes an AHB         high      Handshake registers clear under either reset, the   ``vrx_slice_tb +test=ahb_reset``, ``+test=core_reset``
+       transfer                                                              core side's together at one clock edge, and         and ``+test=reset_sweep``, ``make link-skew`` (V-10)
+                                                                             transfers start only with core-ready
 DR-7   The AHB reset synchronizer dropped a transfer in the        high      ``ahb_hresetn`` used directly, timed with           ``vrx_slice_tb +test=ahb_reset`` (access in the first
        first cycle after release                                             recovery and removal                                cycle after release); sign-off crossings and timing
 DR-8   ``frm_idle`` falling mid-update let a band read a           medium    Whole-tone bursts that end before the next band's   ``vrx_slice_tb +test=update_split``
@@ -68,8 +69,9 @@ R2-4   Asserting the core reset mid-write can corrupt an SRAM      high      RAM
        word                                                                  every register behind one is cleared at a clock      ``make ram-fanin`` on the top's synthesized
                                                                              edge by ``core_rst_edge_n``, with the pin            netlist (no asynchronous clear in a pin register
                                                                              registers' enables at that same edge                 or its fan-in)
-R2-5   An AHB reset mid-transfer can hand the core a torn write    high      Held address, data and direction are not reset;      ``vrx_slice_tb +test=ahb_reset`` and
-                                                                             handshake registers clear under either reset         ``+test=reset_sweep``
+R2-5   An AHB reset mid-transfer can hand the core a torn write    high      Held address, data and direction are not reset,      ``vrx_slice_tb +test=ahb_reset`` and
+                                                                             and the handshake registers clear under either       ``+test=reset_sweep``
+                                                                             reset, the core side's at one clock edge (RV-1)
 R2-6   The first access after an AHB-only reset could be either    medium    Wait states for up to 8 cycles until core-ready,     ``vrx_slice_tb +test=ahb_reset``
        ERROR or a hang                                                       ERROR only if it is still low
 =====  ==========================================================  ========  ===================================================  ====================================================
@@ -102,7 +104,8 @@ designs/vrx_tile.json, where ``signoff run`` takes them for its checks
 ``bench``, ``mutants`` and ``coverage`` in ``make ci`` and also ``gatesim``
 and ``power`` in ``make signoff``. The project's own checks run in the own
 checks of ``make signoff``, and the four-state check, the RAM fan-in check,
-the tile's scan runs and every self-test also run in ``make ci``. The table gives each item with
+the link reset skew check, the tile's scan runs and every self-test also
+run in ``make ci``. The table gives each item with
 its tests and where they run.
 
 ====  =======================================================  ====================================================  ========================================
@@ -137,6 +140,11 @@ V-9   No RAM pin moves between edges under a core reset        scripts/ram_fanin
                                                                synthesis netlist: no live asynchronous clear or set  ``make ram-fanin-selftest``
                                                                on a RAM pin register or on a register behind its
                                                                inputs through gates
+V-10  No handshake register takes a request that the slave     scripts/link_skew/link_skew.py on the top's           ``make link-skew`` and
+      did not make when the link reset reaches its             synthesis netlist: the core side's asynchronous       ``make link-skew-selftest``
+      registers at different times                             link reset delayed by 30 ps more at each register
+                                                               it clears, asserted 10 ps before a ``core_clk``
+                                                               edge after a ``MEM_CMD`` write with increment
 ====  =======================================================  ====================================================  ========================================
 
 All runs of V-1 to V-6 pass against the model. V-3 and V-5 share the run
@@ -179,6 +187,14 @@ The checks also leave these weaknesses.
   window, so that the clear comes one edge late. RTL simulation applies the reset
   to every register at the same instant, so no bench run can show this
   class of fault.
+- The link reset skew check delays only the core side's asynchronous link
+  reset, under an AHB reset, at one alignment (10 ps before a rising
+  ``core_clk`` edge, no request pending). Its two orders make only the
+  first register of each order clear before the edge. On the mended
+  netlist only ``core_ready`` is left on that reset. The slave's side
+  under a core reset, where the AHB-side link reset clears the request
+  toggle and both synchronizers, rests on the reasoning of RV-1 and on the
+  bench runs, which clear every register at one instant.
 - The four-state check releases both resets together, from synthesis
   netlists. A lone reset is checked for unknown values only by gate
   simulation, which starts from random and all-ones states.
@@ -372,4 +388,22 @@ AR-4   The update engine's element is already 28 nets, each        medium    Its
 AR-5   A whole-height cut over a RAM reads 0.48 while one bit      medium    Every 11.24 um bit window over each RAM and across   The window rows of ``make cutline``: worst window
        window is crossed by 15 to 18 nets on about 18.7 tracks               each channel is a cut of its own                     0.69 to 0.95 in R56 to R61; bad inputs in
                                                                                                                                   tests/cases/cutline (``make cutline-selftest``)
+=====  ==========================================================  ========  ===================================================  ====================================================
+
+7 Faults found in the released design
+=====================================
+
+The table lists the faults found in release 1.1 by working cases through
+the RTL edge by edge. Each is shown by a run of the design before its fix.
+
+=====  ==========================================================  ========  ===================================================  ====================================================
+Case   Failing case                                                Severity  Fix                                                  Covered by
+=====  ==========================================================  ========  ===================================================  ====================================================
+RV-1   An AHB reset asserted just before a ``core_clk`` edge       high      The core-side link reset synchronizer has an         ``make link-skew`` (V-10) on the top's synthesized
+       clears the core side's request synchronizer and                       edge-timed copy, which clears the request            netlist, in both orders of the delays, and its
+       ``ack_toggle`` some tens of picoseconds apart. ``access``,            synchronizer, ``ack_toggle`` and ``access``          self-test, which gives ``ack_toggle`` its
+       which only the core reset cleared, takes the mismatch                 synchronously at one edge. The slave's side reads    asynchronous clear again. The bench runs of DR-6
+       as a request and the last register write is performed                 its cleared registers only through decision copies   and V-5 for the outcomes and wait bounds
+       again (a ``MEM_CMD`` write with increment writes the next             and answers OKAY only with ready still high, so it
+       word too)                                                             is left as it was (specification, section 11.3)
 =====  ==========================================================  ========  ===================================================  ====================================================

@@ -183,7 +183,9 @@ after the release is taken at the rated clocks. After
 an AHB reset alone, the slave takes an address phase in the first cycle
 after the release and inserts wait states until the core-ready flag
 returns. A transfer that the core had already taken completes intact, and
-one that it had not taken is cancelled. The first ``frm_symbol`` after a
+one that it had not taken is cancelled. The core side's request and
+acknowledge registers clear at the second ``core_clk`` edge after the
+assertion, all at that edge, so no transfer is repeated. The first ``frm_symbol`` after a
 core reset starts operation.
 
 A core reset that meets a register write in its last wait states ends it

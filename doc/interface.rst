@@ -174,6 +174,7 @@ Transfer waiting when the core reset is asserted                             ERR
                                                                              transfer whose OKAY is already driven completes OKAY
 Host RAM access pending when the core reset is asserted, its transfer ended  It may or may not take place
 AHB reset during a transfer                                                  The transfer is completed intact or cancelled, never partial
+                                                                             or repeated
 Transfer within 8 cycles after ``ahb_hresetn`` release                       Wait states until ``core_ready``, ERROR if it is still 0
 ``rx_valid`` during a core reset or before ``frm_symbol``                    Dropped and counted once the core is out of reset
 ===========================================================================  ===============================================================

@@ -488,11 +488,28 @@ more ``ahb_hclk`` cycles after the release is taken at the rated clocks.
 slave takes the address phase of a transfer in the first cycle after release.
 An AHB reset alone leaves the core registers and RAMs unchanged.
 
-The request, acknowledge and ready registers of the clock-domain handshake
-are cleared while either reset is asserted. The held address, data and
-direction are not reset, so a transfer that the core has already taken
-completes with intact data, and one that it has not taken is cancelled. No
-transfer is repeated or half performed.
+Either reset asserts the handshake's link reset, which clears the request,
+acknowledge and ready registers of both sides. On the AHB side the request
+toggle and the acknowledge and ready synchronizers are cleared
+asynchronously. The slave reads them only through decision copies that
+``ahb_hresetn`` clears, and it answers OKAY only if the ready synchronizer
+is still high on the deciding edge. A skew between these clears can
+therefore turn a waiting transfer into an ERROR response and nothing else.
+
+On the core side the ready register is cleared asynchronously. The request
+synchronizer, the acknowledge toggle and the access register are cleared
+synchronously by an edge-timed copy of the core-side link reset
+synchronizer, built like ``core_rst_edge_n``. They clear together at the
+second ``core_clk`` edge after the assertion and change only at edges, so
+their comparison never shows a request that the slave did not make. A
+request already pending at the first edge can be taken there, and it then
+completes in the next cycle. No request is taken at a later edge while the
+reset lasts. After the release these registers leave reset one edge after
+the ready register, before the slave can see ready and issue a request.
+
+The held address, data and direction are not reset, so a transfer that the
+core has already taken completes with intact data, and one that it has not
+taken is cancelled. No transfer is repeated or half performed.
 
 After an AHB reset the core-ready flag takes a few cycles to return. The
 slave therefore inserts wait states for a transfer that starts within 8
