@@ -30,8 +30,6 @@ proc mark {step} {
 }
 
 load_stage $::env(INPUT)
-set ::clock_tree_built 1
-read_constraints
 set_dont_use [setting DONT_USE]
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
     -clock [setting CLOCK_MIN_LAYER]-[setting MAX_ROUTING_LAYER]
@@ -49,6 +47,15 @@ exec env SPEF_PREFIX=$spef openroad -no_init -no_splash -exit \
 foreach {corner scale} [setting CORNER_CAPACITANCE] {
     read_spef -corner $corner ${spef}_$corner.spef
 }
+# The port budgets are timed from the register nearest each clock's mean
+# arrival (at_mean_arrival in the SDC), chosen when the SDC is read with the
+# tree built. Read before the extraction, it chose on latencies without wires:
+# in R76 it took an AHB register whose clock came 0.22 ns later at the fast
+# corner than that of sign-off's choice, and this stage's hold read +0.055 ns
+# at worst where sign-off read -0.019 ns (from ahb_hwdata[30]). The SDC is
+# therefore read after the extraction.
+set ::clock_tree_built 1
+read_constraints
 remove_fillers
 
 set block [ord::get_db_block]
@@ -422,6 +429,22 @@ if {[setting ECO_FINAL_HOLD_MARGIN] > 0} {
         [file dirname [info script]]/extract.tcl > [report_file [setting ECO_TAG]_hold_extract.log] 2>@ stderr
     foreach {corner scale} [setting CORNER_CAPACITANCE] {
         read_spef -corner $corner ${spef_hold}_$corner.spef
+    }
+    # The budgets keep the registers chosen on the first extraction, since
+    # OpenSTA can't replace an input delay that has a reference pin. The log
+    # says whether a clock's nearest register to its mean arrival changed.
+    foreach clock [all_clocks] {
+        set name [sta::get_name $clock]
+        set before [lmap key [array names ::clock_arrival::chosen $name,*] {lindex [split $key ,] 1}]
+        if {[catch {at_mean_arrival $name} words] || [llength $words] < 4} {
+            continue
+        }
+        set now [sta::get_full_name [lindex $words 3]]
+        if {$now in $before} {
+            puts "eco_limits: port budgets of $name still from $now"
+        } else {
+            puts "eco_limits: port budgets of $name from [join $before], nearest the mean is now $now"
+        }
     }
     foreach name [setting HELD_PORTS] {
         unset_case_analysis [get_ports $name]
