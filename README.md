@@ -253,7 +253,7 @@ run.
 | tests/cases/ | Vectors and bad inputs written by the project (generated files name their generator) |
 | constraints/ | SDC by level and mode |
 | flow/ | Synthesis, floorplan, pins, macros, power grid, scan, placement, clock tree, routing, ECO, finishing and hand-off stages |
-| scripts/ | The project's own checks (floorplan, layout, flat timing, IR sum, scan shift, four-state reset, RAM pin fan-in, hand-off views, cut lines, route detours) |
+| scripts/ | The project's own checks (floorplan, layout, flat timing, IR sum, scan shift, four-state reset, link reset skew, RAM pin fan-in, hand-off views, cut lines, route detours) |
 | signoff/ | Sign-off configurations, the locked limits and the pending list |
 | views/ | Pin orders of both levels, written by their generators |
 | runs/ | Table and records of implementation runs |
@@ -320,6 +320,7 @@ strip-bench`); the tile flow
 through global placement and scan stitching with its constraint checks; the
 early sign-off of both levels; the floorplan and scan check; the scan shift and
 isolation simulation of the placed tile; the four-state reset check; the
-RAM pin fan-in check on the top's synthesis netlist; and the self-test of
-every check that the project writes. `.ci/run` installs the
-Python packages and calls `make ci`.
+link reset skew check and the RAM pin fan-in check on the top's synthesis
+netlist; and the self-test of every check that the project writes.
+`.ci/run` installs the Python packages, and Icarus Verilog where it is
+missing, and calls `make ci`.
