@@ -217,8 +217,9 @@ port, and the reasons below show why none can reach a port while
 ``tile_mode`` is tied, ``test_mode`` is 0 and each reset lasts its 100 ns.
 No test was added for them. The top's draw after the RAM clients took the
 edge-timed reset (commit 29fa24f) gives the same scores and the same three
-survivors, numbered 13, 103 and 105, and the draw at bcee865 (run R74)
-numbers them 14, 103 and 105. They were not applied by hand again.
+survivors, numbered 13, 103 and 105, and the draws at bcee865 (run R74)
+and at 7fdc81d, with the handshake's edge-timed link reset (sign-off of run
+R77), number them 14, 103 and 105. They were not applied by hand again.
 
 .. table:: Surviving mutants
    :widths: auto

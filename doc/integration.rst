@@ -275,15 +275,16 @@ Over the south RAMs                     Metal5 macro grid over the RAMs' Metal4 
 
 The table gives the figures that will change with the implementation. The
 tile's figures come from run R54 (runs/r19_clean_build.rst), whose tile
-files are unchanged since, and were met again by its sign-off in R74. The
-top's figures come from run R75 (runs/r22_revision_layout.rst), a clean
-build of revision 1.1 whose fourth ECO stage ran at commit 2cf4f1a. The
-views of section 12 were written from R74's tile and R75's top. The tile is
+files are unchanged since, and were met again by its sign-off at commit
+c7c1a4e. The top's figures come from run R77 (runs/r23_link_reset_layout.rst),
+the layout of revision 1.2 built in a fresh clone from the RTL of 7fdc81d,
+whose fourth ECO stage and final stages ran at c7c1a4e. The views of
+section 12 were written from that tile and R77's top. The tile is
 signed off. The top's sign-off is open on its die-area goal alone, which is
 listed in the README and in signoff/pending.
 
 ==========================================  ============================================  ==============================
-Figure                                      R75 (top), R54 (tile)                         Source
+Figure                                      R77 (top), R54 (tile)                         Source
 ==========================================  ============================================  ==============================
 Outline                                     6,029.76 x 1,131.90 um (6.825 mm2)            Sign-off of the top
 Core                                        6,020.16 x 1,122.66 um                        Sign-off of the top
@@ -292,19 +293,20 @@ West pins, first and last                   ``rx_valid`` at y = 388.92 um,      
 East pins, first and last                   ``dec_valid`` at y = 509.04 um,               Pin view of the floorplan
                                             ``scan_out[7]`` at y = 622.44 um
 TopMetal1 supply straps                     75 of ``VDD``, 74 of ``VSS``                  Sign-off of the top (IR drop)
-Mean clock arrival, slow / fast             ``core_clk`` 3.085 / 1.354 ns,                Sign-off of the top
-                                            ``ahb_clk`` 0.951 / 0.521 ns
-Core clock insertion, skew (flat)           At most 3.608 ns, skew 0.592 ns slow          scripts/flat_timing
-                                            (limit 0.8 ns), 0.278 ns fast
-Setup slack, ``func`` slow                  +0.616 ns (recovery), setup +0.786 ns         Sign-off of the top
-Hold slack, fast                            +0.0599 ns (func), +0.0599 ns (shift)         Sign-off of the top
-Setup slack, ``shift`` slow                 +17.092 ns                                    Sign-off of the top
-Clock slew, typical                         84.4 ps (limit 150 ps)                        Sign-off of the top
-Static IR drop, top                         0.317% (VDD), 0.100% (VSS)                    Sign-off of the top
+Mean clock arrival, slow / fast             ``core_clk`` 3.129 / 1.367 ns,                Sign-off of the top
+                                            ``ahb_clk`` 1.093 / 0.604 ns
+Core clock insertion, skew (flat)           At most 3.626 ns, skew 0.585 ns slow          scripts/flat_timing
+                                            (limit 0.8 ns), 0.271 ns fast
+Setup slack, ``func`` slow                  +0.533 ns (recovery), setup +0.926 ns         Sign-off of the top
+Hold slack, fast                            +0.0211 ns (func), +0.0211 ns (shift)         Sign-off of the top
+Setup slack, ``shift`` slow                 +18.22 ns                                     Sign-off of the top
+Clock slew, typical                         67.0 ps (limit 150 ps)                        Sign-off of the top
+Static IR drop, top                         0.259% (VDD), 0.122% (VSS)                    Sign-off of the top
 Static IR drop, tile                        0.047% (VDD), 0.051% (VSS)                    Sign-off of the tile
-Static IR drop, both levels                 0.364% (VDD), 0.151% (VSS), limit 3%          scripts/ir_total.py
-Power, typical corner                       142.4 mW over the four bands of               Sign-off of the top
-                                            ``workload``, 111.2 mW of it in the RAMs
+Static IR drop, both levels                 0.306% (VDD), 0.173% (VSS), limit 3%          scripts/ir_total.py
+Power, typical corner                       142.5 mW over the four bands of               Sign-off of the top
+                                            ``workload``: 79.4 mW in the six tiles,
+                                            31.8 mW in the eight RAMs
 ==========================================  ============================================  ==============================
 
 12 Views and how to rebuild them

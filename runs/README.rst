@@ -182,6 +182,17 @@ record of each run that decided something follows the table.
    R74  6fa1467       vrx_slice   sign-off      +0.606     0.00     +0.0599   0            0          447,340 um2  FAIL: clock slew 386 ps; 3 stale rows
    R75  2cf4f1a       vrx_slice   ECO           0.00       0.00     +0.079    n/a          0          n/a          Fourth stage again; sink buffer
    R75  2cf4f1a       vrx_slice   sign-off      +0.616     0.00     +0.0599   0            0          447,366 um2  OPEN: goals; 28 passed
+   R76  7fdc81d       vrx_slice   synthesis     n/a        n/a      n/a       n/a          n/a        n/a          Mended handshake; 15,086 cells
+   R76  7fdc81d       vrx_slice   clock tree    -0.23      -0.46    +0.04     n/a          n/a        n/a          1,885 hold cells
+   R76  7fdc81d       vrx_slice   global route  0.00       0.00     -0.26     0            n/a        n/a          37 nets listed as detours
+   R76  7fdc81d       vrx_slice   detail route  n/a        n/a      n/a       n/a          0          n/a          36 min at 12 threads
+   R76  7fdc81d       vrx_slice   ECO           -0.771     n/a      +0.080    n/a          0          n/a          First pass; 191 hold cells; 46 min
+   R76  7fdc81d       vrx_slice   ECO           -0.622     n/a      +0.079    n/a          0          n/a          Third pass
+   R76  7fdc81d       vrx_slice   ECO           n/a        n/a      +0.055    n/a          0          n/a          Fourth stage; SDC before extraction
+   R76  5d85764       vrx_slice   sign-off      +0.520     0.00     -0.0189   0            0          449,730 um2  FAIL: slack (ahb_hwdata[30]), record
+   R77  c7c1a4e       vrx_slice   ECO           n/a        n/a      -0.0189   n/a          0          n/a          Fourth stage again, SDC after extraction; hold before its repair; 4 hold cells
+   R77  c7c1a4e       vrx_tile    sign-off      +0.0925    0.00     +0.0179   0            0          300,555 um2  Tile of 2ff6f54; SIGNOFF PASS 28
+   R77  c7c1a4e       vrx_slice   sign-off      +0.533     0.00     +0.0211   0            0          449,761 um2  OPEN: goals; 28 passed
    ===  ============  ==========  ============  =========  =======  ========  ===========  =========  ===========  ====================================
 
 Records
@@ -209,3 +220,4 @@ Records
 - r20_bit_sliced_strip.rst: the bit-sliced RAM strip on the goal's outline: the tile with its pins by bit windows (R55, R68, R69, signed off in R69) and top candidates judged by the cut-line budget and the trial route, through the tree and the global route (R56 to R64, R66, R67, R70 to R72), R67's and R72's detailed routes and first ECO passes, and the fourth ECO stage's hold repair on R54 (R65)
 - r21_reset_edge_clear.rst: the RAM clients cleared at a clock edge, the RAM pin fan-in check, and the clean build R73 of both levels with its sign-off
 - r22_revision_layout.rst: the layout of revision 1.1 (R74) with the AHB clock's root buffer moved to its pin, and its sign-off
+- r23_link_reset_layout.rst: the handshake's core side cleared at a clock edge by the link reset, the link reset skew check, the layout of revision 1.2 (R76), its sign-off's hold miss from the fourth ECO stage's port budgets, and that stage again (R77)

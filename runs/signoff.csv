@@ -3,19 +3,19 @@ vrx_slice,bench_band_cycles,1536
 vrx_slice,bench_latency_cycles,47
 vrx_slice,bench_traffic_end_ns,2.44393e+06
 vrx_slice,bench_traffic_start_ns,2.35994e+06
-vrx_slice,cell_area_um2,447366
+vrx_slice,cell_area_um2,449761
 vrx_slice,core_area_um2,6.75859e+06
 vrx_slice,die_area_um2,6.82509e+06
-vrx_slice,excepted_endpoints,2400
+vrx_slice,excepted_endpoints,2388
 vrx_slice,exceptions,16
-vrx_slice,hold_slack_ns,0.059913
+vrx_slice,hold_slack_ns,0.021068
 vrx_slice,max_delays_ns,51.322
 vrx_slice,period_ns,11.322
-vrx_slice,power_mw,142.43
-vrx_slice,setup_slack_ns,0.616123
-vrx_slice,synth_cells,14983
-vrx_slice,timed_endpoints,23984
-vrx_slice,wire_length_um,3.40671e+06
+vrx_slice,power_mw,142.549
+vrx_slice,setup_slack_ns,0.53335
+vrx_slice,synth_cells,15086
+vrx_slice,timed_endpoints,23982
+vrx_slice,wire_length_um,3.38645e+06
 vrx_tile,bench_hop_cycles,5
 vrx_tile,cell_area_um2,300555
 vrx_tile,core_area_um2,455090

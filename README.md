@@ -13,8 +13,8 @@ tones takes 1,536 of the 1,840 cycles of a 48 kHz symbol.
 
 <img src="doc/img/vrx_slice.png" alt="Routed top level" width="720">
 
-The picture (`make pictures PICTURE_STAGE=6_final`, run R75, top from the
-RTL of commit bcee865) shows the top level's final layout: four 2048x64
+The picture (`make pictures PICTURE_STAGE=6_final`, run R77, top from the
+RTL of commit 7fdc81d) shows the top level's final layout: four 2048x64
 coefficient RAMs turned R90 at the west end with 129.3 um channels, the
 error and bit-loading RAMs along the south edge under a 160 um channel, and
 the six tiles with their 10 um channels, under the supply grid.
@@ -25,11 +25,66 @@ the six tiles with their 10 um channels, under the supply grid.
 | --- | --- | --- | --- |
 | 1.0 | 577edd0 (first marked at 355b005) | R54 | `vrx_tile` SIGNOFF PASS 28; `vrx_slice` SIGNOFF OPEN on its die-area goal alone; own checks pass but the top's utilization |
 | 1.1 | 2cf4f1a | R74, R75 | the core reset's clear of the RAM clients at a clock edge (specification, section 11.2): `vrx_tile` SIGNOFF PASS; `vrx_slice` SIGNOFF OPEN on its die-area goal alone (28 passed); own checks pass but the top's utilization |
+| 1.2 | c7c1a4e (built and signed off there; the records follow it) | R76, R77 | the handshake's core side cleared at a clock edge by the link reset (specification, section 11.3): `vrx_tile` SIGNOFF PASS; `vrx_slice` SIGNOFF OPEN on its die-area goal alone (28 passed); own checks pass but the top's utilization |
 
 The head builds the released floorplan by default (`make signoff` without a
 `PLAN`). The bit-sliced strip (`PLAN=strip`, specification, section 16) is a
 second plan whose top was never signed off; it is described under "The
 strip plan" below.
+
+## Revision 1.2: the AHB reset at the register handshake
+
+An AHB reset asserted just before a `core_clk` edge cleared the core side's
+request synchronizer and `ack_toggle` asynchronously, and the two clears
+could fall on either side of the edge. `access`, which only the core reset
+cleared, then took the mismatch as a request, and the last register write
+was performed again (a `MEM_CMD` write with increment also wrote the next
+word). In revision 1.2 the core-side link reset synchronizer is a
+`vrx_reset_sync_edge` whose edge-timed output clears the request
+synchronizer (`vrx_bit_sync_clear`), `ack_toggle` and `access` at one
+clock edge, and `core_ready` alone keeps the asynchronous clear, so the
+slave answers ERROR at once (specification, section 11.3; integration
+notes, section 6). `make link-skew` (scripts/link_skew/link_skew.py)
+simulates the top's synthesized netlist with the link reset reaching those
+registers 30 ps apart, in both orders, 10 ps before a `core_clk` edge
+after a `MEM_CMD` write with increment. On the netlist of b73e7e7 (release
+1.1) it failed: `MEM_ADDR` read 0x7007 and the next word 0xAAAA5555. It
+passes on the mended RTL, and its self-test rejects the two registers with
+their asynchronous clears put back. The strip plan's patch does not touch
+these registers.
+
+Every figure below comes from runs R76 and R77 (runs/r23_link_reset_layout.rst),
+built in a fresh clone. The tile's files are unchanged since 2ff6f54, so
+its stages were kept and its sign-off was run again. The top was laid out
+once from the RTL of 7fdc81d (R76); its fourth ECO stage and final stages
+were run again at c7c1a4e (R77), and the figures of the top are R77's.
+
+- **`vrx_tile` is signed off**: SIGNOFF PASS at c7c1a4e with every check
+  passed (the lock comparison does not apply in a stand-alone clone),
+  setup +0.092 ns, hold +0.018 ns, the same figures as release 1.0.
+- **`vrx_slice`**: `SIGNOFF OPEN vrx_slice (not signed off): 28 passed;
+  open: goals`. Setup +0.533 ns at the slow corner (recovery from
+  `ahb_hresetn`; register setup +0.926 ns), hold +0.0211 ns at the fast
+  corner, 0 router violations, DRC and LVS clean, no antenna net, IR drop
+  0.259%, clock slew 67.0 ps.
+- **Own checks**: scan shift of both levels, the four-state check, the link
+  reset skew check, the RAM fan-in check, the tile links and channels, the
+  IR sum (0.306% VDD) and the macro cells pass, and so does flat timing
+  (core clock skew 0.585 ns at the slow corner, setup +0.092 ns,
+  hold +0.021 ns). The top's utilization (22.8% placed) stays on the
+  pending list.
+
+R76's sign-off failed on one hold path, from `ahb_hwdata[30]` at -0.019 ns.
+The AHB ports' budgets are timed from the register nearest the clock's
+mean arrival, and the fourth ECO stage read the SDC before its extraction,
+so it chose that register on latencies without wires: one whose clock came
+0.22 ns later than that of sign-off's choice, and its hold read +0.055 ns.
+Since 2ddc6d7 the stage reads the SDC after the extraction; in R77 it read
+-0.0189 ns, as sign-off had, and its hold repair added four cells. The
+first three ECO passes and the final report still read the SDC before
+their parasitics (they are inputs of the tile's stages too), so their port
+figures are not sign-off's. Every ECO stage in flow/ ran in this layout,
+so no ECO script or patch of an earlier layout stands unused.
 
 ## Revision 1.1: the core reset at the RAMs
 
@@ -44,50 +99,29 @@ the capture registers have no reset. `make ram-fanin`
 register with a live asynchronous clear or set drives a RAM pin register or
 feeds one through gates. It failed on the netlist of 2ff6f54 (420 sources)
 and passes since. Shift mode's hold exception on the core reset now rests
-on a stated test rule (integration notes, sections 5 and 6).
+on a stated test rule (integration notes, sections 5 and 6). Its layout
+(R74, R75, runs/r22_revision_layout.rst) gave the top setup +0.616 ns
+(recovery), hold +0.0599 ns and flat skew 0.592 ns.
 
-Every figure below comes from runs R74 and R75 (runs/r22_revision_layout.rst),
-a clean build in a fresh clone. The tile's files are unchanged since
-2ff6f54, so its stages were kept and only its sign-off and hand-off were
-run again. The top was laid out from the RTL of bcee865 (R74) and its
-fourth ECO stage was run again at 2cf4f1a (R75); the figures of the top
-are R75's.
-
-- **`vrx_tile` is signed off**: SIGNOFF PASS in R74 with every check
-  passed (the lock comparison does not apply in a stand-alone clone),
-  setup +0.092 ns, hold +0.018 ns, the same figures as release 1.0.
-- **`vrx_slice`**: `SIGNOFF OPEN vrx_slice (not signed off): 28 passed;
-  open: goals`. Setup +0.616 ns at the slow corner (recovery from `ahb_hresetn`; register setup +0.786 ns), hold
-  +0.0599 ns at the fast corner, 0 router violations, DRC and LVS clean,
-  no antenna net, IR drop 0.317%, clock slew 84.4 ps.
-- **Own checks**: scan shift of both levels, the four-state check, the RAM
-  fan-in check, the tile links and channels, the IR sum (0.364% VDD)
-  and the macro cells pass, and so does flat timing (core clock skew
-  0.592 ns at the slow corner, setup +0.092 ns, hold
-  +0.028 ns). The top's utilization (22.7% placed) stays on
-  the pending list.
-
-Three changes of the flow came with this layout, all in the fourth ECO
-stage (flow/eco_limits.tcl):
+Three changes of the fourth ECO stage (flow/eco_limits.tcl) came with that
+layout and stand:
 
 - The AHB clock's root buffer, which the tree builder put at the centre of
   its tree 1,075 um from the pin, is moved beside the pin. The AHB latency
   at the slow corner fell from 1.65 ns to about 0.96 ns, and `ahb_hresetn`,
   held to one core period into the core side's link reset synchronizer,
-  went from -0.0011 ns (R73) to +0.616 ns.
+  went from -0.0011 ns (R73) to +0.616 ns (R75).
 - The input buffer of a setup miss from a port is moved to its port
   (since dd54edc).
 - A register clock pin over 0.16 ns of slew at the slow corner gets a buffer
   beside it. R74's global route detoured one AHB leaf net to 2,110 um for a
   half-perimeter of 368 um, and its far register read 386 ps at the typical
-  corner against 150 ps, the one failure of R74's sign-off besides the
-  stale pending rows.
+  corner against 150 ps.
 
 R73's flat skew of 1.225 ns came from one aligner register on a copy of a
-`clk_west3` tap buffer that R73's global-route repair had cloned. R74's
-global route cloned no clock buffer, and its flat skew is
-0.592 ns. The repair's sequence still allows cloning, so
-flat timing is what guards against it.
+`clk_west3` tap buffer that R73's global-route repair had cloned. The
+repair's sequence still allows cloning, so flat timing is what guards
+against it.
 
 Release 1.0 (R54, runs/r19_clean_build.rst) signed off the tile with the
 same figures, and its top passed every check but the die-area goal:
@@ -178,8 +212,8 @@ The top's open items (signoff/pending gives each with its run and commit):
 
 | Item | Best figure | Run | Cause |
 | --- | --- | --- | --- |
-| Die area (goal) | 6,825,085 um2 against at most 5,885,000 um2 | R54, R73, R75 | The channels were widened until the top routed. Three floorplans at 5,883,018 um2 (R35 to R37, runs/r13_floorplan.rst) overflowed the global route. At their demand the four RAM channels need about 65 um more width than the goal leaves, so the goal needs less traffic between the south channel and the RAM channels, not another division of the same width |
-| Utilization | 22.7% placed against 52% (R54: 22.1%) | R75 | The same outline |
+| Die area (goal) | 6,825,085 um2 against at most 5,885,000 um2 | R54, R73, R75, R77 | The channels were widened until the top routed. Three floorplans at 5,883,018 um2 (R35 to R37, runs/r13_floorplan.rst) overflowed the global route. At their demand the four RAM channels need about 65 um more width than the goal leaves, so the goal needs less traffic between the south channel and the RAM channels, not another division of the same width |
+| Utilization | 22.8% placed against 52% (R75: 22.7%, R54: 22.1%) | R76, R77 | The same outline |
 
 Weaknesses that sign-off does not judge, found by the runs named:
 
@@ -197,7 +231,10 @@ Weaknesses that sign-off does not judge, found by the runs named:
   there, because it does not count the RAM's own Metal2 behind the pin. It
   is not fixed in the flow. A diode beside the RAM pin cleared it in a trial
   on R54's final database (doc/design_review.rst, RF-4). `make
-  slice-antenna` runs this deck, and `make signoff` does not.
+  slice-antenna` runs this deck, and `make signoff` does not. On R77's final
+  GDS it flagged 8 gate polygons (40 markers), all in top cells at ratios of
+  200.7 to 202.6, none over 220 and none inside a RAM (about 20 minutes,
+  four threads).
 - The global router may detour a short net far from its pins. In R51 and
   R52, one net with its loads within 400 um of the driver was routed out to
   3,022 um, and only the first ECO pass's buffer mended it (11.5 ns of
@@ -209,38 +246,38 @@ Weaknesses that sign-off does not judge, found by the runs named:
   out to the channel between `cof_ram3` and the first tile) and 12 in the
   tile; the stage stops only when the check cannot run.
 
-runs/README.rst lists every run; runs/r19_clean_build.rst holds R49 to R54, runs/r21_reset_edge_clear.rst R73 and runs/r22_revision_layout.rst R74 and R75.
+runs/README.rst lists every run; runs/r19_clean_build.rst holds R49 to R54, runs/r21_reset_edge_clear.rst R73, runs/r22_revision_layout.rst R74 and R75, and runs/r23_link_reset_layout.rst R76 and R77.
 doc/integration.rst gives chip integration the block's pins, clocks, resets,
 supplies, keep-outs and views.
 
 ## Targets and measured results
 
-Every row comes from R74 and R75 (tile from the files of 2ff6f54, top
-from the RTL of bcee865 with the flow of 2cf4f1a), unless it names another
-run.
+Every row comes from R76 and R77 (tile from the files of 2ff6f54, signed
+off at c7c1a4e; top from the RTL of 7fdc81d with the flow of c7c1a4e), unless
+it names another run.
 
 | Target | Limit | Tile | Top | Source |
 | --- | --- | --- | --- | --- |
-| Setup at the slow corner, func | slack >= 0 at 11.322 ns | +0.092 ns | +0.616 ns (recovery; register setup +0.786 ns) | sign-off |
-| Hold at the fast corner, both modes | slack >= 0 | +0.018 ns | +0.0599 ns | sign-off |
-| Scan shift at 25 MHz | slack >= 0 | setup +1.036 ns (R54), hold +0.018 ns | setup +17.092 ns, hold +0.0599 ns | sign-off |
+| Setup at the slow corner, func | slack >= 0 at 11.322 ns | +0.092 ns | +0.533 ns (recovery; register setup +0.926 ns) | sign-off |
+| Hold at the fast corner, both modes | slack >= 0 | +0.018 ns | +0.0211 ns | sign-off |
+| Scan shift at 25 MHz | slack >= 0 | setup +1.036 ns (R54), hold +0.018 ns | setup +18.22 ns, hold +0.0211 ns | sign-off |
 | Scan chains in simulation | every chain shifts | 8 of 8 | 9 of 9 | own scan-shift check |
 | Slew, load and fanout | no pin over the Liberty limits | none | none (worst load 283 fF of 300) | sign-off |
-| Utilization | tile 58%, top 52% | 57.6% placed | 22.7% placed | own utilization check |
+| Utilization | tile 58%, top 52% | 57.6% placed | 22.8% placed | own utilization check |
 | Die area (goal) | tile <= 480,000 um2, top <= 5,885,000 um2 | 470,880 um2 | 6,825,085 um2 | sign-off |
 | Outline | about 5:1 | 470.88 x 1,000 um | 6,029.76 x 1,131.90 um, 5.3:1 | sign-off |
 | Channels between tiles | at most 20 um |  | 10.08 um, no cells | own layout checks |
-| Core clock skew and insertion, flat | 0.8 ns, 4.6 ns | 0.416 ns in the tile (R54) | flat 0.592 ns at slow, 0.278 ns at fast; insertion at most 3.608 ns | sign-off (tile), own flat timing |
-| Flat setup and hold, six tiles in place | slack >= 0 |  | setup +0.092 ns, hold +0.028 ns | own flat timing |
-| Clock slew | 150 ps at the typical corner | 87.9 ps (R54) | 84.4 ps | sign-off |
-| Static IR drop | 3% for both levels | 0.051% | 0.317%; 0.364% summed over both levels | sign-off, own IR sum |
-| Power, typical corner | (reported) | 13.23 mW | 142.43 mW over the four bands of `workload` | sign-off |
-| Antennas | none over the ratio | none | none (the strict deck was not run on R75) | sign-off |
+| Core clock skew and insertion, flat | 0.8 ns, 4.6 ns | 0.416 ns in the tile (R54) | flat 0.585 ns at slow, 0.271 ns at fast; insertion at most 3.626 ns | sign-off (tile), own flat timing |
+| Flat setup and hold, six tiles in place | slack >= 0 |  | setup +0.092 ns, hold +0.021 ns | own flat timing |
+| Clock slew | 150 ps at the typical corner | 87.9 ps (R54) | 67.0 ps | sign-off |
+| Static IR drop | 3% for both levels | 0.051% | 0.259%; 0.306% summed over both levels | sign-off, own IR sum |
+| Power, typical corner | (reported) | 13.23 mW | 142.55 mW over the four bands of `workload` | sign-off |
+| Antennas | none over the ratio | none | none; the strict deck flagged 8 gate polygons on R77's GDS, all at ratios of 200.7 to 202.6, none over the 220 that may stand | sign-off, `make slice-antenna` |
 | DRC and LVS | no violation | clean, extra rules included | clean (the kit's extra rules are not run at this size) | sign-off |
 | Decision hop | at most 7 cycles | 5 |  | tile bench |
 | Samples in to all decisions out | at most 48 cycles |  | 47 | top bench |
 | Band | 1,536 cycles |  | 1,536 | top bench |
-| Cells (estimate) | 16,000 a tile, 15,000 in the top, 111,000 in all | 15,059 at synthesis | 14,983 at synthesis, 21,275 placed | sign-off, own utilization check |
+| Cells (estimate) | 16,000 a tile, 15,000 in the top, 111,000 in all | 15,059 at synthesis | 15,086 at synthesis, 21,373 placed | sign-off, own utilization check |
 
 ## Layout of the repository
 
@@ -310,6 +347,10 @@ detailed route and 29 more for its ECO pass. The top's detailed route took
 27. The top's sign-off took about 25 minutes, most of it in DRC. R51, alone on
 the machine, gives shorter times: 42 minutes for the top's detailed route
 and 36, 46 and 26 for its ECO passes.
+At 12 threads (R76, R77) the top took 19 minutes from synthesis to the
+end of its global route, 36 for its detailed route, 46, 14 and 11 for its
+ECO passes and 8.5 for the fourth stage; its sign-off took about 20
+minutes.
 
 ## Test command
 
