@@ -192,3 +192,7 @@ of the top's power as the RAMs'. Sign-off's instance table of R77 gives
 31.8 mW to the eight RAMs, and the six tiles count 79.4 mW (13.23 mW each),
 which together make 111.2 mW; the earlier runs' tables were not read again.
 The integration notes (section 11) give the two parts.
+
+The hand-off views of both levels were written from these runs (``make
+handoff``) at c7c1a4e, and ``make view-check`` passed on them (20 checks
+passed, 0 failed). The top's sources.txt records the verdict SIGNOFF OPEN.
