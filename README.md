@@ -74,17 +74,14 @@ were run again at c7c1a4e (R77), and the figures of the top are R77's.
   hold +0.021 ns). The top's utilization (22.8% placed) stays on the
   pending list.
 
-R76's sign-off failed on one hold path, from `ahb_hwdata[30]` at -0.019 ns.
-The AHB ports' budgets are timed from the register nearest the clock's
-mean arrival, and the fourth ECO stage read the SDC before its extraction,
-so it chose that register on latencies without wires: one whose clock came
-0.22 ns later than that of sign-off's choice, and its hold read +0.055 ns.
-Since 2ddc6d7 the stage reads the SDC after the extraction; in R77 it read
--0.0189 ns, as sign-off had, and its hold repair added four cells. The
-first three ECO passes and the final report still read the SDC before
-their parasitics (they are inputs of the tile's stages too), so their port
-figures are not sign-off's. Every ECO stage in flow/ ran in this layout,
-so no ECO script or patch of an earlier layout stands unused.
+The fourth ECO stage reads the SDC after its extraction (since 2ddc6d7),
+so the AHB and core ports' budgets there are timed from the register that
+sign-off chooses as nearest each clock's mean arrival, and its hold repair
+sees the port hold that sign-off sees (runs/r23_link_reset_layout.rst). The
+first three ECO passes and the final report still read the SDC before their
+parasitics (both files are inputs of the tile's stages too), so their port
+figures are not sign-off's. Every ECO stage in flow/ ran in this layout, so
+no ECO script or patch of an earlier layout stands unused.
 
 ## Revision 1.1: the core reset at the RAMs
 
